@@ -1,0 +1,92 @@
+# Ventnor-AGU implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+DESIGN := ventnor_agu
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+OPENROAD := openroad -no_init -exit
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Each stage keeps a hash of what it reads, tools included, and runs again
+# only when that hash changes. File dates play no part, so a fresh checkout
+# over an existing build directory reruns nothing.
+define update_hash
+	@mkdir -p $(@D) $(LOGS)
+	@{ yosys -V; openroad -version; echo $(FLOW_HOME); for file in $(1); do echo $$file; cat $$file; done; } \
+		| sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON := flow/setup.tcl
+SDC := constraints/$(DESIGN).func.sdc
+FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC)
+GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
+PLACE_INPUTS := $(COMMON) flow/place.tcl $(SDC)
+
+.PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+global_place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb images
+
+# Synthesis
+$(BUILD)/1_synth.hash: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
+	$(call update_hash,$(COMMON) flow/synth.tcl $(RTL_FILES))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	TMPDIR=/tmp RTL_FILES="$(RTL_FILES)" yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
+	@grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/1_synth.stat | head -1
+
+# Floorplan, scan flops, grid and pins
+$(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v FORCE
+	$(call update_hash,$< $(FLOORPLAN_INPUTS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+# Global placement, stitching and legalization
+$(BUILD)/3_1_global_place.hash: $(BUILD)/2_floorplan.odb FORCE
+	$(call update_hash,$< $(GLOBAL_PLACE_INPUTS))
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
+
+# Setup repair and detailed placement
+$(BUILD)/3_place.hash: $(BUILD)/3_1_global_place.odb FORCE
+	$(call update_hash,$< $(PLACE_INPUTS))
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.hash
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# Layout picture and congestion map
+images: $(REPORTS)/3_place.png
+
+$(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/images.tcl
+	xvfb-run -a openroad -no_init -no_settings -gui flow/images.tcl 2>&1 | tee $(LOGS)/images.log
+	@test -s $@
+
+# CI: through global placement, then the floorplan check and early sign-off
+CHECK_DB ?= $(BUILD)/3_1_global_place.odb
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+early: $(BUILD)/3_1_global_place.odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+ci-flow: global_place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

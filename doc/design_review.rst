@@ -1,0 +1,169 @@
+==========================
+Ventnor-AGU design review
+==========================
+
+The plan was reviewed before any design work by engineers who had no part in it.
+They worked concrete cases through it and reported only faults that they could
+show. The first table keeps those findings. A second review of the revised
+replay pipeline found the cases in the second table. No run has been made yet,
+so every result is planned.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in this design
+     - Test or run
+     - Result
+   * - R1
+     - high
+     - Stage B with the operand select in it came to about 1,076 ps of 1,111,
+       and 1.35 ns with the valid read. Stage A with add, hash, compare and
+       encode after the macro came to about 1,153 ps.
+     - The operand select moved into the transfer cycle. Stage B adds and sends
+       the predicted set to the macros. Stage A is access, compare and encode,
+       with the hash formed in parallel.
+     - Placed timing at SS with scan, clock gates, OCV and uncertainty, worst
+       path of each stage, in runs/
+     - planned
+   * - R2
+     - high
+     - An early macro clock tap shrank to about 28 ps at FF and no longer
+       covered the 50 ps macro hold plus 8 ps uncertainty.
+     - Macros hang on the register tree at its mean arrival. Hold is met with
+       logic and hold cells.
+     - Hold at FF and SS after clock tree synthesis, macro input pins listed,
+       in runs/
+     - planned
+   * - R3
+     - high
+     - A load held in stage B by a freeze used a newer result-bus value than
+       its ``src`` named and went to a wrong address.
+     - Operands are selected in the transfer cycle and held stages carry
+       selected operands. Result capture is never frozen, since nothing reads
+       it later.
+     - ``test=freeze_bypass``
+     - planned
+   * - R4
+     - high
+     - ``ready`` was still high in the first frozen cycle, and a transfer at
+       the next edge landed in a held register and was lost.
+     - One-entry skid register on each link.
+     - ``test=random``, ``test=freeze_bypass``,
+       ``model/murphi/replay_pipeline.m``
+     - planned
+   * - R5
+     - high
+     - At depth 16 the reserve for unverified loads left too little room, and
+       the models gave 3.1 to 3.2 loads per cycle, below 3.0 with a few carry
+       mispredicts. Loads awaiting reports had no counted store.
+     - Verify places and a way-miss FIFO hold loads awaiting reports. The queue
+       counts only its own entries.
+     - ``model/load_rate.py``, ``tests/load_rate/run.sh``, ``test=workload``
+     - planned
+   * - R6
+     - high
+     - After a flush, hash change or reset on a warm cache, with the pipelines
+       frozen and every lane full, no bubble could reach the head and the
+       freeze never cleared.
+     - The table learns from reports. In a frozen cycle the head leaves on
+       lane 0, a way-unknown head as a probe. One verify place is kept for
+       the head.
+     - ``model/murphi/replay_pipeline.m``, ``replay_messages.m``,
+       ``test=flush_hash``, ``test=reset_core``
+     - planned
+   * - R7
+     - high
+     - A carry mispredict took two trips through the single re-entry slot,
+       which capped carry mispredicts at about 9% at 3.0 loads per cycle.
+     - A way-unknown head takes a bubble and its copy reads the true set, so a
+       carry mispredict costs one trip. The workload states its rate and the
+       model gives the rate where 3.0 stops holding.
+     - ``model/load_rate.py``, ``test=workload``
+     - planned
+   * - R8
+     - high
+     - A faulting load that was also a carry mispredict, or whose report said
+       present, was replayed without its fault flags and left as a clean load.
+     - A fault load skips the carry check and arbitration, leaves once with its
+       flags and is never replayed. Its report is ignored.
+     - ``test=fault_carry``
+     - planned
+   * - R9
+     - medium
+     - With the valid bits cleared and no refills, resident lines were never
+       predicted again.
+     - Learning writes from way-miss reports, as for R6.
+     - ``test=flush_hash``, load rate measured after the flush
+     - planned
+   * - R10
+     - medium
+     - 1,100 north pins at one pin every four M5 tracks needed 211 um on a
+       191 um edge.
+     - North pins alternate between M5 and M3, 542 on each.
+     - ``scripts/check_floorplan.tcl``, pin placement in the floorplan run
+     - planned
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 17 8
+
+   * - ID
+     - Failing case
+     - Fix or outcome
+     - Test or run
+     - Result
+   * - S1
+     - A load with ``src`` naming a result bus was refused for a cycle. The bus
+       carried a new value meanwhile, and the load took it, not the value the
+       scheduler meant.
+     - ``src`` is resolved for the transfer cycle, so the scheduler knows which
+       value it gets and changes ``src`` while ``ready`` is low. The capture is
+       never frozen.
+     - ``test=freeze_bypass``, ``test=random``
+     - planned
+   * - S2
+     - A replay copy already in stage B, A or R left again after the head had
+       left on lane 0 during a freeze, so one load left twice.
+     - The copy is cancelled at the edge at which the head leaves during a
+       freeze.
+     - ``model/murphi/replay_pipeline.m``, ``test=freeze_bypass``
+     - planned
+   * - S3
+     - An abstract with OBS on the reserved M7 tracks would stop the core from
+       routing its load-result buses over the block.
+     - The LEF puts OBS on the block's own M7 tracks and leaves the reserved
+       tracks free.
+     - Abstract check when the views are built
+     - planned
+   * - S4
+     - A learning write suppressed a lookup of its set, that lookup's report
+       made another learning write, and one hot set kept colliding.
+     - A suppressed lookup makes no learning write.
+     - ``test=collide``, single-set figure of ``model/load_rate.py``
+     - planned
+   * - S5
+     - With replays re-entering only at stage B, the oldest entry could not
+       lose arbitration on consecutive cycles, so the starvation ECO's counter
+       could never reach eight.
+     - A way-known head asks at stage R every running cycle with the lowest
+       priority, so it can lose on consecutive cycles and the ECO's mask can
+       free a lane for it.
+     - ``test=directed``, ``test=collide``
+     - planned
+   * - S6
+     - Thirteen verify places froze the pipeline at full rate, because
+       registered reports keep up to 16 loads waiting.
+     - ``VB_DEPTH`` is 21 counted places: 16 awaiting, 4 for the next
+       departures and 1 for the head.
+     - ``model/load_rate.py``, ``tests/load_rate/run.sh``, ``test=workload``
+     - planned

@@ -1,0 +1,116 @@
+================================
+Ventnor-AGU integration notes
+================================
+
+Ventnor-AGU is a flat hard block, ``ventnor_agu``, placed once in every core
+between the scheduler and the L1 data cache. Its ports and their timing are in
+Ventnor-AGU interface. These notes cover what the core has to provide around it.
+
+Clocks
+======
+
+The block takes two clocks on its west edge. ``clk`` runs at 1.111 ns.
+``axi_clk`` runs at 2.222 ns and must come from the core's clock unit as ``clk``
+divided by two, with its rising edges aligned to rising edges of ``clk``. Paths
+between the two are timed as synchronous paths inside the block, so the divider
+must keep the phase fixed, and the block has no synchronizers between them.
+
+Inside the block each clock has its own tree. The ``axi_clk`` root is delayed so
+that its mean arrival matches that of the ``clk`` tree, and the port budgets
+count from that mean arrival. The core should balance its own trees to the two
+clock pins with the same insertion delay.
+
+Resets
+======
+
+Both resets are synchronous and active low, and both must arrive already
+synchronized, ``rst_n`` to ``clk`` with a 500 ps budget and ``axi_rst_n`` to
+``axi_clk`` with an 890 ps budget. Either may be asserted alone. ``rst_n`` alone
+drops every load and store in flight, so the core must discard them. ``axi_rst_n``
+alone leaves traffic running and returns CTRL to its reset value.
+
+``rst_n`` must be asserted and released only in ``clk`` cycles that end at an
+``axi_clk`` rising edge. The AXI ready signals are registers on ``axi_clk``, so
+they follow ``rst_n`` only at those edges. A change in the other phase would
+leave the AXI port ready for one ``clk`` cycle while the counters are in reset.
+
+For a full reset we assert both, and we release ``axi_rst_n`` no later than
+``rst_n`` so that the configuration is in place when traffic starts.
+
+Issue links
+===========
+
+The scheduler has two duties on each link.
+
+* ``src`` is resolved for the cycle in which the transfer happens. While
+  ``ready`` is low the scheduler must keep ``src`` correct for the cycle in which
+  the transfer will finally be made. If the named bus carries a newer value in
+  the meantime, the scheduler moves the operand to ``iss_P_base`` or
+  ``iss_P_index`` with ``src`` 0.
+* A refused transfer is not lost. The scheduler keeps ``valid`` and the payload
+  until the link transfers, or withdraws the operation itself. ``ready`` can fall
+  for a single cycle at any time on a load link, when the block takes a replay
+  bubble there, and for a cycle after each freeze on any link.
+
+The queue tag comes back unchanged on ``dc_ldN_tag`` or ``sq_stS_tag``. A load
+can leave more than once, once per way miss, so the load queue must accept a
+repeated tag.
+
+Cache
+=====
+
+The cache must report on lane N exactly two cycles after a load leaves on lane
+N, and it must raise ``way_miss`` with ``present`` whenever the load named no way
+or another way. Fills are given with the line's set, way and VA[47:12].
+
+M7 reservation and the abstract
+===============================
+
+The core routes its load-result buses over the block on M7. Every third M7 track
+over the block is reserved for them. The block routes only on the other two
+thirds, and the flow places routing obstructions on the reserved tracks.
+
+The LEF abstract shows this the other way round. It leaves the reserved M7
+tracks free of OBS and puts OBS on the M7 tracks that the block uses, so the
+core's router sees exactly the reserved tracks as open and can route the buses
+over them. Layers M1 to M6 are covered by OBS over the whole block apart from
+the pins.
+
+Power
+=====
+
+The block's supply pins are on its M6 straps. The block keeps its own static
+drop within 3% per rail, measured from those pins, with each micro-tag macro
+taken at 1.5 mW. The core's grid adds its own drop from the bumps to those pins,
+and the two add, so the core must budget its share on top of the block's 3%.
+
+Scan
+====
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, with
+``scan_en`` as the shift enable. Chains 0 to 14 are on ``clk`` and balanced
+within 5%. Chain 15 is on ``axi_clk``. Shift runs at 100 MHz with both clocks at
+10 ns, and the scan ports have a 5.0 ns budget in that mode. Every clock gate's
+test enable is tied to ``scan_en``, so all gates are open during shift. In
+functional mode ``scan_en`` must be held low.
+
+Hand-off views
+==============
+
+The block is handed over twice: the base revision and the revision with both
+functional ECOs. Each comes with these views.
+
+=========  ==================================================================
+View       Use
+=========  ==================================================================
+GDS        Final layout for assembly
+LEF        Abstract with pins, M7 OBS as described above, and the outline
+Liberty    Timing model of the ports at the sign-off corners
+Netlist    Verilog of the routed design
+SPEF       Parasitics of the routed design
+SDC        The block's constraints for both modes
+=========  ==================================================================
+
+The ECO revision keeps the macros, pins, clock tree and power grid of the base
+revision, so the LEF and the placement in the core do not change between the
+two.

@@ -1,0 +1,368 @@
+======================
+Ventnor-AGU interface
+======================
+
+This is what the core and the cache see at the ports of ``ventnor_agu`` and at
+its registers. The testbench is written from it. How the block arrives at these
+results is explained in Ventnor-AGU specification.
+
+Conventions
+===========
+
+Cycle *t* is the interval after rising ``clk`` edge *t*. A register "in cycle
+*t*" holds what it loaded at edge *t*. A link transfers in cycle *t* when valid
+and ready are both high in cycle *t*. Every output is driven straight from a
+register, except ``scan_out``, which is connected by scan stitching. Budgets are
+input and output delays counted from the mean clock arrival at the registers,
+with a minimum of 0.
+
+Ports
+=====
+
+Clocks, resets and scan
+-----------------------
+
+These ports are on the west edge.
+
+=================  ===  =====  =======  ========  ===================================
+Port               Dir  Width  Clock    Budget    Meaning
+=================  ===  =====  =======  ========  ===================================
+``clk``            in   1               1.111 ns  Core clock
+``axi_clk``        in   1               2.222 ns  ``clk`` divided by two, rising edges
+                                                  aligned
+``rst_n``          in   1      clk      500 ps    Synchronous reset of the clk domain,
+                                                  active low
+``axi_rst_n``      in   1      axi_clk  890 ps    Synchronous reset of the axi_clk
+                                                  domain, active low
+``scan_en``        in   1                         Scan shift enable, 0 in ``func``
+``scan_in``        in   16     clk      5.0 ns    Chain inputs, ``shift`` only
+``scan_out``       out  16     clk      5.0 ns    Chain outputs, ``shift`` only
+=================  ===  =====  =======  ========  ===================================
+
+Chain 15 is clocked by ``axi_clk`` and the others by ``clk``.
+
+Issue links
+-----------
+
+There are six links on the north edge, P = ``ld0``, ``ld1``, ``ld2``, ``ld3``,
+``st0``, ``st1``. All are on ``clk`` with a 500 ps budget.
+
+======================  ===  =====  ===========================================
+Port                    Dir  Width  Meaning
+======================  ===  =====  ===========================================
+``iss_P_valid``         in   1      A load or store is offered
+``iss_P_ready``         out  1      The link can transfer this cycle
+``iss_P_base``          in   64     Register-read base operand
+``iss_P_index``         in   64     Register-read index operand
+``iss_P_disp``          in   32     Displacement, sign-extended to 64 bits
+``iss_P_scale``         in   2      Index is shifted left by 0 to 3
+``iss_P_base_src``      in   4      Source of base, see below
+``iss_P_index_src``     in   4      Source of index, see below
+``iss_P_size``          in   2      log2 of the access size (1, 2, 4, 8 bytes)
+``iss_P_tag``           in   7, 6   Queue tag, 7 bits for loads, 6 for stores
+======================  ===  =====  ===========================================
+
+Result buses
+------------
+
+There are twelve buses on the east edge, K = 0 to 11, on ``clk`` with a 610 ps
+budget.
+
+==================  ===  =====  ============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ============================================
+``rbusK_valid``     in   1      Bus K carries a result this cycle
+``rbusK_data``      in   64     The result
+==================  ===  =====  ============================================
+
+Load requests to the cache
+--------------------------
+
+There are four lanes on the south edge, N = 0 to 3, on ``clk`` with a 500 ps
+budget. Lane N carries load port N, and a replay may leave on any lane.
+
+==================  ===  =====  ============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ============================================
+``dc_ldN_valid``    out  1      A load leaves on lane N
+``dc_ldN_addr``     out  48     VA[47:0]
+``dc_ldN_way``      out  4      Predicted way 0 to 11, 0 when hit is low
+``dc_ldN_bank``     out  12     One-hot of way when hit is high, else zero
+``dc_ldN_hit``      out  1      A predicted way is given
+``dc_ldN_tag``      out  7      Queue tag of the load
+``dc_ldN_size``     out  2      As issued
+``dc_ldN_fault``    out  2      Bit 0 non-canonical, bit 1 misaligned
+==================  ===  =====  ============================================
+
+Verify reports and fills
+------------------------
+
+These inputs are on the south edge, on ``clk`` with a 445 ps budget.
+
+=======================  ===  =====  ==========================================
+Port                     Dir  Width  Meaning
+=======================  ===  =====  ==========================================
+``dc_vfyN_valid``        in   1      A report for lane N
+``dc_vfyN_present``      in   1      The line is in the cache
+``dc_vfyN_way_miss``     in   1      The line is in another way than predicted,
+                                     or the load had hit 0
+``dc_vfyN_way``          in   4      The way that holds the line
+``dc_fill_valid``        in   1      A line is filled this cycle
+``dc_fill_set``          in   6      Its set, VA[11:6]
+``dc_fill_way``          in   4      Its way
+``dc_fill_vtag``         in   36     VA[47:12] of the line
+=======================  ===  =====  ==========================================
+
+Store queue outputs
+-------------------
+
+There are two outputs on the south edge, S = 0 and 1, on ``clk`` with a 500 ps
+budget.
+
+==================  ===  =====  ============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ============================================
+``sq_stS_valid``    out  1      A store address leaves
+``sq_stS_addr``     out  48     VA[47:0]
+``sq_stS_tag``      out  6      Queue tag of the store
+``sq_stS_size``     out  2      As issued
+``sq_stS_fault``    out  2      Bit 0 non-canonical, bit 1 misaligned
+==================  ===  =====  ============================================
+
+AXI4-Lite
+---------
+
+The slave is on the west edge, on ``axi_clk`` with an 890 ps budget in and out.
+It has no ``prot`` signals.
+
+==================  ===  =====  ==================  ===  =====
+Port                Dir  Width  Port                Dir  Width
+==================  ===  =====  ==================  ===  =====
+``axi_awvalid``     in   1      ``axi_arvalid``     in   1
+``axi_awready``     out  1      ``axi_arready``     out  1
+``axi_awaddr``      in   12     ``axi_araddr``      in   12
+``axi_wvalid``      in   1      ``axi_rvalid``      out  1
+``axi_wready``      out  1      ``axi_rready``      in   1
+``axi_wdata``       in   32     ``axi_rdata``       out  32
+``axi_wstrb``       in   4      ``axi_rresp``       out  2
+``axi_bvalid``      out  1
+``axi_bready``      in   1
+``axi_bresp``       out  2
+==================  ===  =====  ==================  ===  =====
+
+Issue link protocol
+===================
+
+Handshake
+---------
+
+A link transfers in a cycle in which ``valid`` and ``ready`` are both high.
+``ready`` is a register, so the scheduler sees it at the start of the cycle. While
+``ready`` is low the scheduler may change the payload, including the sources, or
+drop ``valid``. The block takes nothing from a cycle without a transfer.
+
+``ready`` is low in a cycle when any of these holds:
+
+* ``rst_n`` was sampled low at the edge that starts the cycle.
+* The link's skid register is full. It fills on a transfer in a frozen cycle and
+  empties at the end of the first running cycle after the freeze.
+* The link is a load link and a replay bubble was scheduled on it.
+
+Operand sources
+---------------
+
+``base_src`` and ``index_src`` are resolved for the transfer cycle.
+
+===========  ==============================================================
+src          Operand
+===========  ==============================================================
+0            ``iss_P_base`` or ``iss_P_index`` in the transfer cycle
+1 to 12      Bus src-1, the last value it carried with valid high in or
+             before the cycle before the transfer
+13 to 15     Reserved, taken as 0
+===========  ==============================================================
+
+For example, if ``rbus3_valid`` is high in cycles 20 and 22 and low in 21, a load
+with src 4 that transfers in cycle 21 or 22 gets the cycle-20 value, and one that
+transfers in cycle 23 gets the cycle-22 value. A transfer that the scheduler
+meant for cycle 22 but that is refused until cycle 23 therefore sees a newer
+value, and the scheduler must change src (for example to 0 with the value on
+``iss_P_base``) while ``ready`` is low.
+
+Address and faults
+------------------
+
+VA = base + (index << scale) + sign_extend(disp), 64 bits, modulo 2^64. A load or
+store leaves with ``addr`` = VA[47:0] and two fault flags.
+
+=====  =============  ==================================================
+Bit    Name           Set when
+=====  =============  ==================================================
+0      Non-canonical  VA[63:47] are not all equal
+1      Misaligned     VA[size-1:0] is not zero (never for size 0)
+=====  =============  ==================================================
+
+Load requests
+=============
+
+A load that transfers in cycle *t* on port N and meets no contention leaves on
+lane N in cycle *t+4*. Every frozen cycle while it is in the pipeline adds one
+cycle. ``dc_ldN_way`` and ``dc_ldN_bank`` name the predicted way, and at most one
+lane in a cycle names a given bank.
+
+=====================  =====================================================
+Load                   Leaves with
+=====================  =====================================================
+Fault                  Its fault flags, hit 0, way 0, bank 0. Only once.
+No predicted way       hit 0, way 0, bank 0
+Predicted way          hit 1, way, one-hot bank, after arbitration
+=====================  =====================================================
+
+A load that loses arbitration or whose predicted set was wrong leaves later as a
+replay with the same addr, tag and size. How replays leave is described in
+Ventnor-AGU specification, Bank arbitration and replay. Every load that
+transferred leaves at least once unless a reset drops it, and a load leaves
+again only after a report of a way miss. A replay may leave on any lane and is reported on that lane.
+
+Verify reports
+==============
+
+The cache reports on lane N in cycle *t+2* for the load it saw on ``dc_ldN`` in
+cycle *t*. The block registers the report at edge *t+3* and acts on it in cycle
+*t+3*. A report in a cycle for which no load left on that lane two cycles before
+is ignored, and so is the report of a fault load.
+
+=====  =======  ========  ===================================================
+valid  present  way_miss  Action for a load without fault
+=====  =======  ========  ===================================================
+0      any      any       The load is done.
+1      0        any       The load is done. The miss is the cache's to handle.
+1      1        0         The load is done, a verified hit if it had hit 1.
+1      1        1         The load is replayed with way = ``dc_vfyN_way`` and
+                          the table learns that way, unless its lookup was
+                          suppressed.
+=====  =======  ========  ===================================================
+
+The cache must raise ``way_miss`` with ``present`` when the load had hit 0 or
+named another way, so that the last row covers both cases. Reports are acted on
+in frozen cycles too.
+
+Fills
+=====
+
+A fill presented in cycle *t* is registered at edge *t+1* and written at edge
+*t+2*, with the tag hashed by the hash select of cycle *t+1*. A lookup sees it
+when the lookup's read address is captured at edge *t+3* or later. Without a
+freeze, that is a first-pass load that transfers in cycle *t+1* or later, or a
+replay copy that enters stage B at edge *t+2* or later. A lookup of the same set
+captured at edge *t+2* is suppressed and gives hit 0. A fill is presented for one
+cycle, and the block takes one fill per cycle.
+
+Store queue
+===========
+
+A store that transfers in cycle *t* leaves on ``sq_stS`` in cycle *t+4*, plus one
+cycle for every frozen cycle while it is in the pipeline. It leaves exactly once,
+with its fault flags, in transfer order.
+
+Registers
+=========
+
+The registers are 32 bits wide at byte addresses.
+
+=============  ========  ==========  =====  ====================================
+Address        Name      Access      Reset  Contents
+=============  ========  ==========  =====  ====================================
+0x000          CTRL      RW          0x3    [0] predict_enable, [1]
+                                            count_enable, [3:2] hash_select.
+                                            Written when wstrb[0] is set.
+0x004          FLUSH     WO          -      A write of any data clears all valid
+                                            bits. Reads 0.
+0x100 + 4i     COUNT i   RO, write   0      Event counter i, 32 bits, wraps
+                         clears
+=============  ========  ==========  =====  ====================================
+
+===  ==========================================================================
+i    Counts
+===  ==========================================================================
+0    Loads issued (load link transfers)
+1    Stores issued (store link transfers)
+2    Bank-conflict replays (stage-R losers written into the replay queue)
+3    Carry mispredicts (written into the replay queue)
+4    Way misses (reports acted on as present and way_miss)
+5    Frozen cycles
+6    Fills
+7    Predicted hits (departures with hit 1, replays included)
+===  ==========================================================================
+
+Any other address, or an address with addr[1:0] not zero, gives SLVERR (2'b10),
+read data 0 and no effect. Every other access gives OKAY. AW and W may arrive in
+either order or together, and B follows once both have been taken. The slave
+takes one write and one read at a time. Counters count on ``clk`` while
+count_enable is set.
+
+Resets
+======
+
+``rst_n`` takes effect at the first ``clk`` edge at which it is sampled low and
+holds until the first edge at which it is sampled high. In every cycle between,
+the issue links are not ready and the ``dc_`` and ``sq_`` valids are low. A
+transfer made in the last cycle before that first low edge is dropped with the
+other loads and stores in flight. ``ready`` is high again in the first cycle
+after ``rst_n`` is sampled high, and a transfer in that cycle is taken.
+
+The AXI ready signals are low in every ``axi_clk`` cycle that starts at an edge
+where ``rst_n`` or ``axi_rst_n`` was sampled low. ``axi_rst_n`` low also drops a
+transfer in progress, so ``bvalid`` and ``rvalid`` go low, and CTRL returns to
+0x3. ``rst_n`` alone does not drop a response that is already owed. The port
+accepts a transfer in the first ``axi_clk`` cycle after both resets are sampled
+high. ``rst_n`` must change only in ``clk`` cycles that end at an ``axi_clk``
+edge (see Ventnor-AGU integration notes, Resets).
+
+Requests that meet
+==================
+
+=========================================  ===================================================
+Case                                       Outcome
+=========================================  ===================================================
+Two lanes ask for one bank                 The lane earlier in the rotating order leaves. The
+                                           other is written into the replay queue, losers in
+                                           lane order, and leaves later with the same way.
+Replay head against new issue              A way-known head uses only a lane whose own load
+                                           does not leave, and has the lowest priority for its
+                                           bank. A way-unknown head holds one load link not
+                                           ready for a cycle. In a frozen cycle the head leaves
+                                           on lane 0 and no new load leaves.
+Fill or learning write against a lookup    A lookup whose read address is captured at the write
+of the same set                            edge gives hit 0 and makes no learning write. A
+                                           lookup of another set is not affected.
+Fill against a learning write              The fill is written. The learning write is dropped
+                                           and not retried.
+Report during a freeze                     Acted on as in any cycle. A way-missed load goes to
+                                           the replay queue if there is room, else it waits
+                                           in the way-miss FIFO.
+AXI access during either reset             Not accepted, since the ready signals are low. See
+                                           Resets for a response already owed.
+Hash change or flush with loads in flight  Let E be the edge at which ``bvalid`` of the write
+                                           rises. The new hash is used from cycle E on, and
+                                           the valid bits clear at edge E+1, where the clear
+                                           wins over a fill or learning write at the same
+                                           edge. A load whose valid bits were read before the
+                                           clear keeps its prediction, which may be wrong,
+                                           and its report corrects it. No load is lost or
+                                           repeated.
+Counter clear against a count              The clear wins at its edge. Activity at the ports
+                                           more than four ``clk`` cycles before the first cycle
+                                           of ``bvalid`` is cleared, and activity from the
+                                           cycle after it is counted. The order is free in
+                                           between.
+Counter read against a count               The read includes activity at least five ``clk``
+                                           cycles before the first cycle of ``rvalid``. The
+                                           order is free for later activity.
+Head copy in flight when a freeze starts   The copy holds in its stage. If the head leaves on
+                                           lane 0 during the freeze, the copy is cancelled at
+                                           the same edge. Otherwise the copy goes on when the
+                                           freeze ends.
+Two ports on one address                   Free. Loads and stores are independent, and the
+                                           block keeps no order between ports.
+=========================================  ===================================================

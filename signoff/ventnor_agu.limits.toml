@@ -1,0 +1,71 @@
+# Ventnor-AGU sign-off limits, from the specification's targets
+
+kind = "block"
+kit = "asap7"
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+
+# Clocks, functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 2.222
+uncertainty_ns = [0.008, 0.033]
+
+# Clocks, scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# Issue links, register-read operands
+[[timing.port]]
+name = "iss_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+# Result buses
+[[timing.port]]
+name = "rbus*"
+modes = ["func"]
+input_ns = [0.0, 0.61]
+
+# Cache: fill and verify in, load requests out
+[[timing.port]]
+name = "dc_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.5]
+
+# Store queue
+[[timing.port]]
+name = "sq_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# AXI4-Lite
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.89]
+output_ns = [0.0, 0.89]
+
+# Sustained bank-uniform load rate
+[[goal]]
+figure = "bench_load_rate"
+min = 3.0
