@@ -5,6 +5,7 @@
   "rtl/agu_gated_register.v",
   "rtl/agu_sram_64x64.v",
   "rtl/agu_addr.v",
+  "rtl/agu_hash.v",
   "rtl/agu_utag.v",
   "rtl/agu_load_port.v",
   "rtl/agu_store_port.v",

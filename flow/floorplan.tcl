@@ -8,10 +8,25 @@ link_design $design
 apply_settings
 read_constraints
 
+# Scan flops
+swap_scan_flops
+
 # Outline
-# The core is twice as wide as tall and sized for 45% utilization of the
-# first full synthesis. It is fixed at RTL freeze.
-set core_height 96.12
+# Twice as wide as tall. Until RTL freeze the height follows the netlist, so
+# that cells, scan flops and macros fill 45% of the core. At freeze the
+# height printed below is written in here.
+set core_height ""
+set row_height 0.27
+if {$core_height eq ""} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set core_height [expr {ceil(sqrt($area / 0.45 / 2) / $row_height) * $row_height}]
+}
+puts "core height [format %.2f $core_height] um"
 set core_width [expr {2 * $core_height}]
 set core_margin 2.16
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -21,9 +36,7 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin \
         [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-
-# Scan flops
-swap_scan_flops
+apply_routing_layers
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

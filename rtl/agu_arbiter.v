@@ -20,7 +20,6 @@ module agu_arbiter (
 
   output reg  [3:0]  lane_leave,
   output reg  [3:0]  lane_enqueue,
-  output reg  [3:0]  lane_lose,
   output wire        head_leave,
   output reg  [3:0]  head_lane,
   output wire        copy_leave,
@@ -28,6 +27,7 @@ module agu_arbiter (
   output reg  [3:0]  copy_way
 );
 
+  reg [3:0] lane_lose;
 
   // Rotating priority
   reg [1:0] first_lane;

@@ -427,7 +427,6 @@ module ventnor_agu #(
     .head_way     (head_way),
     .lane_leave   (lane_leave),
     .lane_enqueue (lane_enqueue),
-    .lane_lose    (),
     .head_leave   (head_leave),
     .head_lane    (head_lane),
     .copy_leave   (copy_leave),

@@ -209,8 +209,8 @@ proc pin_side {macro} {
         set low [expr {min($low, [$pin xMin])}]
         set high [expr {max($high, [$pin xMax])}]
     }
-    if {$high <= [$box xMin] + [$box dx] / 4} { return west }
-    if {$low >= [$box xMax] - [$box dx] / 4} { return east }
+    if {$high <= [$box xMin] + [$box getDX] / 4} { return west }
+    if {$low >= [$box xMax] - [$box getDX] / 4} { return east }
     return mixed
 }
 
