@@ -209,6 +209,7 @@ class AguModel:
         self.bubbles_used = 0
         self.bubbles_void = 0
         self.probes = 0
+        self.copies = 0
         self.cancelled_copies = 0
         self.suppressed_lookups = 0
         self.learning_writes = 0
@@ -302,6 +303,8 @@ class AguModel:
         dequeue = False
         head = self.queue[0] if self.queue else None
         head_learned = False
+        offer_copy = (head is not None and not head.way_known
+                      and not self.head_in_flight)
         if not frozen:
             order = [(self.rotate + i) & 3 for i in range(LOAD_PORTS)]
             taken = set()
@@ -483,24 +486,25 @@ class AguModel:
                     skid_next[port] = transfers[port]
 
         # bubble slot, carrying a copy of a way-unknown head
+        # The copy is decided from the head as it stood at the start of the
+        # cycle. An entry written into an empty queue this cycle must wait for
+        # the next bubble.
         if self.bubble_port is not None:
             port = self.bubble_port
             if not frozen and self.skid[port] is None:
                 self.bubble_in_b = True
                 self.bubble_ptr = (self.bubble_ptr + 1) & 3
                 self.bubbles_used += 1
-                entry = self.queue[0] if self.queue else None
-                if (entry is not None and not dequeue
-                        and not entry.way_known
-                        and not self.head_in_flight):
+                if offer_copy:
                     copy = Op()
                     copy.replay = True
-                    copy.va = entry.va
-                    copy.size = entry.size
-                    copy.tag = entry.tag
-                    copy.read_set = (entry.va >> 6) & 0x3F
+                    copy.va = head.va
+                    copy.size = head.size
+                    copy.tag = head.tag
+                    copy.read_set = (head.va >> 6) & 0x3F
                     self.stage_b[port] = copy
                     self.head_in_flight = True
+                    self.copies += 1
             else:
                 self.bubbles_void += 1
         self.bubble_port = new_bubble

@@ -6,7 +6,7 @@ from collections import deque
 from agu_model import (AguModel, Inputs, Issue, Report, LOAD_PORTS,
                        STORE_PORTS, SETS, WAYS, MASK48, MASK64,
                        COUNT_BANK_REPLAYS, COUNT_CARRY, COUNT_WAY_MISSES,
-                       COUNT_FROZEN, COUNT_LOADS)
+                       COUNT_FROZEN, COUNT_FILLS, COUNT_LOADS)
 
 LOAD_TAGS = 128
 STORE_TAGS = 64
@@ -32,12 +32,14 @@ class Pending:
 class Workload:
 
     def __init__(self, rq_depth=32, carry_rate=0.05, seed=1,
-                 single_set=None, suppress_learning=True, flush_at=None):
+                 single_set=None, suppress_learning=True, flush_at=None,
+                 refill_period=None):
         self.model = AguModel(rq_depth, suppress_learning)
         self.random = random.Random(seed)
         self.carry_rate = carry_rate
         self.single_set = single_set
         self.flush_at = flush_at
+        self.refill_period = refill_period
 
         self.free_tags = deque(range(LOAD_TAGS))
         self.outstanding = {}
@@ -127,6 +129,16 @@ class Workload:
             inputs.fill = (set_index, way, line_vtag(set_index, way))
         if cycle == PRELOAD_CYCLES:
             self.offering = True
+
+        # Refill of a resident line of the loop's set, with its own tag. It
+        # changes no prediction but takes the write port, so it suppresses
+        # the lookups of that set captured at the same edge.
+        if self.refill_period is not None and cycle > PRELOAD_CYCLES:
+            refill, phase = divmod(cycle - PRELOAD_CYCLES, self.refill_period)
+            if phase == 0:
+                way = refill % WAYS
+                inputs.fill = (self.single_set, way,
+                               line_vtag(self.single_set, way))
         if self.flush_at is not None and cycle == self.flush_at:
             inputs.flush = True
 
@@ -251,7 +263,9 @@ def run_window(rq_depth, carry_rate, seed=1, warmup=2000, window=20000,
     workload.run(start)
     before = list(workload.model.counters)
     stats_before = (workload.model.bubbles_used, workload.model.probes,
-                    workload.model.learning_writes)
+                    workload.model.learning_writes,
+                    workload.model.suppressed_lookups,
+                    workload.model.copies)
     workload.run(window)
     after = workload.model.counters
     result = summary(workload, start, start + window)
@@ -259,6 +273,7 @@ def run_window(rq_depth, carry_rate, seed=1, warmup=2000, window=20000,
                         ("carry_replays", COUNT_CARRY),
                         ("way_misses", COUNT_WAY_MISSES),
                         ("frozen_counter", COUNT_FROZEN),
+                        ("fills", COUNT_FILLS),
                         ("loads_issued", COUNT_LOADS)):
         result[name] = (after[index] - before[index]) / window
     model = workload.model
@@ -266,6 +281,9 @@ def run_window(rq_depth, carry_rate, seed=1, warmup=2000, window=20000,
     result["probes"] = (model.probes - stats_before[1]) / window
     result["learning_writes"] = (model.learning_writes
                                  - stats_before[2]) / window
+    result["suppressed"] = (model.suppressed_lookups
+                            - stats_before[3]) / window
+    result["copies"] = (model.copies - stats_before[4]) / window
     result["tag_starved"] = workload.tag_starved
     result["max_outstanding"] = workload.max_outstanding
     result["drained"] = workload.drain()
