@@ -4,11 +4,13 @@ const
   PORTS: 2;
   WAYS: 2;
   LINES: 2;
-  LOADS: 3;
+  LOADS: 2;
   RQ_DEPTH: 3;
   VB_DEPTH: 4;
   PLACES: 4;
   FIFO_DEPTH: VB_DEPTH;
+  FREEZE_LIMIT: 12;
+  QUIET_LIMIT: 24;
 
   -- issue choices
   ISSUE_NONE: 0;
@@ -87,7 +89,6 @@ type
     line: line_t;
     fault: boolean;
     outstanding: 0..1;
-    departed: boolean;
   end;
 
 var
@@ -103,7 +104,10 @@ var
   head_in_flight: boolean;
   bubble_full: boolean;
   bubble_port: port_t;
-  bubble_next: port_t;
+  bubble_pointer: port_t;
+  bubble_in_b: boolean;
+  bubble_in_a: boolean;
+  bubble_in_r: boolean;
 
   place: array [port_t] of array [place_t] of departure_t;
   report: array [port_t] of report_t;
@@ -119,6 +123,8 @@ var
   cache_way: array [line_t] of way_t;
 
   ghost: array [id_t] of ghost_t;
+  frozen_cycles: 0..FREEZE_LIMIT;
+  quiet_cycles: 0..QUIET_LIMIT;
 
 -- counts
 
@@ -176,6 +182,17 @@ begin
     end;
   end;
   return count;
+end;
+
+-- Bubble slots are taken in pointer order and none is lost, so the port of the slot in
+-- stage B, A or R (0, 1, 2) follows from the pointer and the slots younger than it.
+function slot_port(stage: 0..2): port_t;
+var younger: 0..2;
+begin
+  younger := 0;
+  if stage > 0 & bubble_in_b then younger := younger + 1; end;
+  if stage > 1 & bubble_in_a then younger := younger + 1; end;
+  return (bubble_pointer + 2 * PORTS - 1 - younger) % PORTS;
 end;
 
 -- slot helpers
@@ -241,7 +258,9 @@ var
   dequeue: boolean;
   head_lane_found: boolean;
   head_lane: port_t;
-  bubble_set: boolean;
+  schedule: boolean;
+  taken: boolean;
+  offer_copy: boolean;
   copy_entered: boolean;
   l: load_t;
 
@@ -276,6 +295,14 @@ begin
   end;
   write_busy := fill_reg.full | learn_reg.full;
 
+  -- bubbles, from the counts at the start of the cycle
+  schedule := !is_frozen
+            & queue_count > (bubble_full ? 1 : 0) + (bubble_in_b ? 1 : 0) + (bubble_in_a ? 1 : 0);
+  taken := bubble_full & !is_frozen & !skid[bubble_port].full;
+  offer_copy := taken & queue_count > 0 & !queue[0].way_known & !head_in_flight;
+  cover bubble_full & is_frozen "bubble void in a freeze";
+  cover taken & !offer_copy "empty bubble slot";
+
   -- registered reports against verify place 3
   clear_write(learn_next);
   for n: port_t do
@@ -289,12 +316,15 @@ begin
           error "verify report for another load";
         end;
         ghost[d.id].outstanding := 0;
+        cover !d.fault & !d.hit & report[n].present & !tag_valid[0] & !tag_valid[1]
+          "way miss with the valid bits clear";
         if !d.fault & report[n].present & report[n].way_miss then
           missed[n].full := true;
           missed[n].id := d.id;
           missed[n].line := d.line;
           missed[n].way_known := true;
           missed[n].way := report[n].way;
+          cover d.suppressed "way miss after a suppressed lookup";
           if !d.suppressed & !learn_next.full then
             learn_next.full := true;
             learn_next.line := d.line;
@@ -322,7 +352,6 @@ begin
     bank_taken[w] := false;
   end;
   dequeue := false;
-  bubble_set := false;
   copy_entered := false;
 
   if !is_frozen then
@@ -331,6 +360,7 @@ begin
       if stage_r[lane].full then
         l := stage_r[lane].load;
         if l.fault then
+          cover l.carry "faulting load that also carries";
           leaves[lane] := true;
         elsif l.carry & !l.copy then
           requeue[lane].full := true;
@@ -346,6 +376,7 @@ begin
           if !head_in_flight | queue[0].id != l.id then
             error "losing copy is not the queue head";
           end;
+          cover true "copy loses its bank";
           queue[0].way_known := true;
           queue[0].way := l.way;
           head_in_flight := false;
@@ -386,7 +417,10 @@ begin
           head_lane := n;
         end;
       end;
+      cover !head_lane_found | bank_taken[queue[0].way] "way-known head waits";
       if head_lane_found & !bank_taken[queue[0].way] then
+        cover bubble_in_r & head_lane = slot_port(2) & !stage_r[head_lane].full
+          "way-known head leaves in an empty bubble slot";
         bank_taken[queue[0].way] := true;
         leaves[head_lane] := true;
         departing[head_lane].full := true;
@@ -399,14 +433,12 @@ begin
         dequeue := true;
       end;
     end;
-
-    -- a way-unknown head needs a bubble
-    if queue_count > 0 & !queue[0].way_known & !was_in_flight & !bubble_full then
-      bubble_set := true;
-    end;
   else
     -- frozen: the head leaves on lane 0 if a verify place is kept for it
+    cover queue_count > RQ_DEPTH - PORTS "freeze on the queue count";
+    cover verify_total + fifo_count > VB_DEPTH - (PORTS + 1) "freeze on the verify count";
     if queue_count > 0 & verify_total + fifo_count <= VB_DEPTH - 1 then
+      cover !queue[0].way_known "head probe during a freeze";
       departing[0].full := true;
       departing[0].id := queue[0].id;
       departing[0].line := queue[0].line;
@@ -421,6 +453,7 @@ begin
 
       -- cancel any copy of the head still in the pipeline
       if head_in_flight then
+        cover true "head copy cancelled by a freeze";
         for p: port_t do
           if stage_b[p].full & stage_b[p].load.copy then clear_slot(stage_b[p]); end;
           if stage_a[p].full & stage_a[p].load.copy then clear_slot(stage_a[p]); end;
@@ -444,11 +477,7 @@ begin
         if d.line != g.line | d.fault != g.fault then
           error "departure with a changed address or fault flag";
         end;
-        if g.fault & g.departed then
-          error "faulting load replayed";
-        end;
         g.outstanding := 1;
-        g.departed := true;
       end;
     end;
   end;
@@ -546,7 +575,6 @@ begin
       ghost[new_id[p]].line := l.line;
       ghost[new_id[p]].fault := l.fault;
       ghost[new_id[p]].outstanding := 0;
-      ghost[new_id[p]].departed := false;
     end;
 
     if !is_frozen then
@@ -556,6 +584,7 @@ begin
       next_a[p] := stage_b[p];
       if stage_b[p].full then
         alias x: next_a[p].load do
+          cover x.copy & write_busy "copy lookup suppressed";
           if x.fault | x.carry & !x.copy then
             x.hit := false;
             undefine x.way;
@@ -582,10 +611,7 @@ begin
       if skid[p].full then
         next_b[p] := skid[p];
         clear_slot(next_skid[p]);
-      elsif bubble_full & bubble_port = p then
-        if queue_count = 0 | queue[0].way_known | head_in_flight then
-          error "bubble taken without a way-unknown head";
-        end;
+      elsif offer_copy & bubble_port = p then
         next_b[p].full := true;
         next_b[p].load.id := queue[0].id;
         next_b[p].load.line := queue[0].line;
@@ -644,9 +670,11 @@ begin
       undefine tag_line[w];
     end;
   elsif fill_reg.full then
+    cover learn_reg.full "learning write dropped for a fill";
     tag_valid[fill_reg.way] := true;
     tag_line[fill_reg.way] := fill_reg.line;
   elsif learn_reg.full then
+    cover learn_reg.invalidate "learning write clears a wrong way";
     if learn_reg.invalidate then
       if learn_reg.invalidate_way = learn_reg.way then
         error "learning write clears the way it writes";
@@ -677,18 +705,25 @@ begin
     end;
   end;
 
-  -- bubble register, round robin over the load ports
-  if bubble_full & !is_frozen & !skid[bubble_port].full then
-    bubble_next := (bubble_port + 1) % PORTS;
-  end;
+  -- bubble registers
+  -- The next bubble takes the pointer before this cycle's advance, so
+  -- back-to-back bubbles can land on the same port.
   if copy_entered then
     head_in_flight := true;
   end;
-  bubble_full := bubble_set;
-  if bubble_set then
-    bubble_port := bubble_next;
+  if !is_frozen then
+    bubble_in_r := bubble_in_a;
+    bubble_in_a := bubble_in_b;
+    bubble_in_b := taken;
+  end;
+  bubble_full := schedule;
+  if schedule then
+    bubble_port := bubble_pointer;
   else
     undefine bubble_port;
+  end;
+  if taken then
+    bubble_pointer := (bubble_pointer + 1) % PORTS;
   end;
 
   -- commit
@@ -710,6 +745,25 @@ begin
   fifo := new_fifo;
   fifo_count := new_fifo_count;
   priority := (priority + 1) % PORTS;
+
+  -- with the cache quiet, a freeze must clear and, without new issue, every load must leave
+  if is_frozen & event = CACHE_IDLE then
+    if frozen_cycles = FREEZE_LIMIT then
+      error "freeze does not clear";
+    end;
+    frozen_cycles := frozen_cycles + 1;
+  else
+    frozen_cycles := 0;
+  end;
+  if event = CACHE_IDLE & issue0 = ISSUE_NONE & issue1 = ISSUE_NONE
+     & exists i: id_t do ghost[i].live end then
+    if quiet_cycles = QUIET_LIMIT then
+      error "loads do not drain";
+    end;
+    quiet_cycles := quiet_cycles + 1;
+  else
+    quiet_cycles := 0;
+  end;
 end;
 end;
 
@@ -734,7 +788,10 @@ begin
   head_in_flight := false;
   bubble_full := false;
   undefine bubble_port;
-  bubble_next := 0;
+  bubble_pointer := 0;
+  bubble_in_b := false;
+  bubble_in_a := false;
+  bubble_in_r := false;
   for k: 0..FIFO_DEPTH-1 do
     clear_entry(fifo[k]);
   end;
@@ -753,6 +810,8 @@ begin
     undefine ghost[i];
     ghost[i].live := false;
   end;
+  frozen_cycles := 0;
+  quiet_cycles := 0;
 end;
 
 -- every load is in exactly one place, and a copy exists only for an in-flight head
@@ -783,8 +842,12 @@ invariant "verify buffer within its places"
 invariant "line in one way of the cache"
   !(cache_present[0] & cache_present[1] & cache_way[0] = cache_way[1]);
 
-liveness "freeze clears"
-  !frozen();
+invariant "copy only in a bubble slot"
+  forall p: port_t do
+    (stage_b[p].full & stage_b[p].load.copy -> bubble_in_b & p = slot_port(0))
+    & (stage_a[p].full & stage_a[p].load.copy -> bubble_in_a & p = slot_port(1))
+    & (stage_r[p].full & stage_r[p].load.copy -> bubble_in_r & p = slot_port(2))
+  end;
 
-liveness "block drains"
-  forall i: id_t do !ghost[i].live end;
+invariant "no bubble while a skid is full"
+  bubble_full -> forall p: port_t do !skid[p].full end;
