@@ -55,6 +55,7 @@
   "plusargs": [
    "+test=directed",
    "+test=random +seed=1",
+   "+test=random +seed=2",
    "+test=reset_core",
    "+test=reset_axi",
    "+test=collide",

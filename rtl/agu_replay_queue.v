@@ -91,6 +91,8 @@ module agu_replay_queue #(
   assign head_request = ~empty & head_known;
 
   // Bubbles while entries outnumber the bubbles on their way
+  // Each bubble goes to the next port in turn. The copy is offered to every port, since only
+  // the port whose bubble it is can take it.
   wire [1:0] bubbles_on_way = {1'b0, bubble_pending} + {1'b0, bubble_in_b} + {1'b0, bubble_in_a};
   wire schedule = ~freeze & (count > COUNT_WIDTH'(bubbles_on_way));
   wire offer_copy = bubble_pending & ~empty & ~head_known & ~in_flight;
@@ -101,7 +103,7 @@ module agu_replay_queue #(
   generate
     for (port = 0; port < 4; port = port + 1) begin : bubble
       assign bubble_next[port] = schedule & (bubble_port == port);
-      assign inject_valid[port] = offer_copy & (bubble_port == port);
+      assign inject_valid[port] = offer_copy;
     end
   endgenerate
 
@@ -114,7 +116,7 @@ module agu_replay_queue #(
       bubble_in_a <= 1'b0;
     end else begin
       bubble_pending <= schedule;
-      if (slot_taken) begin
+      if (schedule) begin
         bubble_port <= bubble_port + 2'd1;
       end
       if (!freeze) begin

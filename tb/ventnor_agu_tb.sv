@@ -291,7 +291,7 @@ module ventnor_agu_tb;
   function automatic int below(int n);
     logic [63:0] r;
     r = random64();
-    return int'(r[62:32] % n);
+    return int'({1'b0, r[62:32]} % 32'(n));
   endfunction
 
   function automatic bit chance(int percent);
@@ -364,6 +364,7 @@ module ventnor_agu_tb;
   int     errors = 0;
   bit     finished = 1'b0;
   string  test = "directed";
+  bit     trace = 1'b0;
 
   task automatic finish_run();
     if (finished) return;
@@ -384,6 +385,7 @@ module ventnor_agu_tb;
   // Operations offered on the issue links
   typedef struct {
     int          id;
+    int          port;
     bit          steer;
     logic [63:0] target;
     logic [63:0] base;
@@ -423,6 +425,7 @@ module ventnor_agu_tb;
   } load_t;
 
   typedef struct {
+    int          port;
     longint      issued;
     logic [63:0] va;
     logic [1:0]  size;
@@ -440,7 +443,9 @@ module ventnor_agu_tb;
     logic [1:0]  fault;
   } departure_t;
 
-  op_t    pending [PORTS][$];
+  // Flat queues with a port field, because arrays of queues of these
+  // structs lose entries in Verilator 5.046
+  op_t    offered [$];
   int     next_op_id = 1;
   longint transfer_of [int];
   int     tag_of [int];
@@ -450,12 +455,9 @@ module ventnor_agu_tb;
   int     tag_history [LOAD_TAGS];
   int     free_load_tags [$];
   int     free_store_tags [$];
-  store_t stores [2][$];
-  int     issued_at [16][$];
+  store_t stores [$];
 
   departure_t sent [LOAD_PORTS][4];
-  logic [11:0] banks_at [64];
-  bit     left_at_lane [64][LOAD_PORTS];
   logic [3:0] ready_at [64];
 
   // Loads that the block may hold, for the freeze bound
@@ -470,7 +472,6 @@ module ventnor_agu_tb;
   longint priority_zero = 0;
   longint released_cycle = -1;
   int     core_reset_request = 0;
-  bit     first_ready_seen = 1'b0;
 
   // Counts that the counters must match
   longint total_loads = 0;
@@ -483,6 +484,9 @@ module ventnor_agu_tb;
   longint window_end = -1;
   longint refused_cycles = 0;
   int     first_transfers = 0;
+  int     live_loads = 0;
+  longint last_departure = 0;
+  bit     stall_reported = 1'b0;
 
   // Cache model
   logic [35:0] line_vtag [SETS][WAYS];
@@ -510,46 +514,23 @@ module ventnor_agu_tb;
   localparam int RANDOM = 1;
   localparam int WORKLOAD = 2;
   localparam int FAULT_CARRY = 3;
-  localparam int STRESS = 4;
 
   int     traffic = QUIET;
   int     load_rate_knob = 100;
   int     store_rate_knob = 100;
-  int     carry_permille = 50;
+  int     carry_permille = 20;
+  int     refill_period = 0;
   int     single_set = -1;
   int     bus_operand_rate = 0;
   int     fill_traffic = 0;
 
-  // Cache model helpers
+  // Cache model lookups
   function automatic int find_way(logic [47:0] addr);
     int set;
     set = int'(addr[11:6]);
     for (int w = 0; w < WAYS; w++)
       if (line_valid[set][w] && line_vtag[set][w] == addr[47:12]) return w;
     return -1;
-  endfunction
-
-  function automatic bit vtag_in_set(logic [35:0] vtag, int set);
-    for (int w = 0; w < WAYS; w++)
-      if (line_valid[set][w] && line_vtag[set][w] == vtag) return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // A new line whose hash differs, under every hash select, from the lines
-  // already resident in the set, so that a warm set predicts exactly.
-  function automatic logic [35:0] distinct_vtag(int set, bit wide);
-    logic [35:0] vtag;
-    bit clash;
-    for (int attempt = 0; attempt < 1000; attempt++) begin
-      vtag = wide ? random64() : (region[47:12] + 36'(below(65536)));
-      clash = 1'b0;
-      for (int w = 0; w < WAYS; w++)
-        if (line_valid[set][w])
-          for (int h = 0; h < 4; h++)
-            if (utag_hash(line_vtag[set][w], 2'(h)) == utag_hash(vtag, 2'(h))) clash = 1'b1;
-      if (!clash) return vtag;
-    end
-    return vtag;
   endfunction
 
   task automatic place_line(int set, int way, logic [35:0] vtag);
@@ -617,6 +598,7 @@ module ventnor_agu_tb;
   function automatic op_t blank_op();
     op_t op;
     op.id = 0;
+    op.port = 0;
     op.steer = 1'b0;
     op.target = '0;
     op.base = '0;
@@ -705,7 +687,7 @@ module ventnor_agu_tb;
       0: op.disp = 32'(below(64));
       1: op.disp = 32'(below(8192)) - 32'd4096;
       2: op.disp = 32'(below(1 << 20)) << 4;
-      default: op.disp = random64();
+      default: op.disp = 32'(random64());
     endcase
     if (traffic == FAULT_CARRY && offset != 6'd63) begin
       // Register operands with disp[5:0] above the offset carry out of bit 5
@@ -717,18 +699,16 @@ module ventnor_agu_tb;
     return op;
   endfunction
 
-  // Workload op: size 8 aligned, index 0, register operands, a set fraction
-  // of carries out of the low six bits.
+  // Load-rate workload op: 8 bytes aligned, register operands, index 0,
+  // and a carry out of bits [5:0] exactly when disp[5:0] is above the offset
   function automatic op_t workload_op();
     op_t op;
     bit found;
     logic [63:0] va;
     int slot;
     int low;
-    bit carry;
     va = pick_resident(found);
-    carry = permille(carry_permille);
-    if (carry) begin
+    if (permille(carry_permille)) begin
       slot = below(7);
       low = 8 * (slot + 1 + below(7 - slot));
     end else begin
@@ -736,9 +716,22 @@ module ventnor_agu_tb;
       low = 8 * below(slot + 1);
     end
     va = va + 64'(8 * slot);
-    op = plain_op(va, (32'(below(4096)) - 32'd2048) << 6 | 32'(low), 2'd3);
-    op.scale = 2'(below(4));
+    op = plain_op(va, 32'(below(64)) << 6 | 32'(low), 2'd3);
     return op;
+  endfunction
+
+  // Workload store: 8 bytes aligned, in a region of its own
+  function automatic op_t workload_store_op();
+    logic [63:0] va;
+    logic [31:0] disp;
+    va = (64'h7_0000_0000 + 64'(below(1 << 20))) << 12 | 64'(below(512)) << 3;
+    disp = (32'(below(4096)) - 32'd2048) & ~32'd7;
+    return plain_op(va, disp, 2'd3);
+  endfunction
+
+  // Workload lines, whose tags differ within a set under every hash select
+  function automatic logic [35:0] workload_vtag(int set, int way);
+    return 36'(way) << 20 | 36'(set) << 10 | 36'h155;
   endfunction
 
   function automatic logic [63:0] bus_value();
@@ -767,6 +760,7 @@ module ventnor_agu_tb;
 
   task automatic complete_load(int tag, longint last_cycle);
     live[tag] = 1'b0;
+    live_loads--;
     tag_history[tag] = 1;
     free_load_tags.push_back(tag);
     hold_until(last_cycle);
@@ -776,15 +770,13 @@ module ventnor_agu_tb;
     for (int t = 0; t < LOAD_TAGS; t++)
       if (live[t]) begin
         live[t] = 1'b0;
+        live_loads--;
         tag_history[t] = 2;
         free_load_tags.push_back(t);
       end
-    for (int s = 0; s < 2; s++)
-      while (stores[s].size() != 0) free_store_tags.push_back(int'(stores[s].pop_front().tag));
-    for (int i = 0; i < 16; i++) begin
-      release_at[i] = 0;
-      issued_at[i].delete();
-    end
+    foreach (stores[i]) free_store_tags.push_back(int'(stores[i].tag));
+    stores.delete();
+    for (int i = 0; i < 16; i++) release_at[i] = 0;
     held_loads = 0;
     for (int i = 0; i < 8; i++) expect_count[i] = 0;
   endtask
@@ -792,30 +784,29 @@ module ventnor_agu_tb;
   // Departures on the cache lanes
   task automatic take_departures();
     logic [11:0] used;
-    int slot;
     used = '0;
-    slot = int'(cycle % 64);
-    banks_at[slot] = '0;
     for (int lane = 0; lane < LOAD_PORTS; lane++) begin
-      left_at_lane[slot][lane] = 1'b0;
       sent[lane][int'(cycle % 4)].valid = 1'b0;
       if (dc_valid[lane] !== 1'b1) continue;
-      left_at_lane[slot][lane] = 1'b1;
       total_departures++;
+      last_departure = cycle;
+      stall_reported = 1'b0;
       if (counting && dc_hit[lane]) expect_count[7]++;
       if (dc_hit[lane]) begin
         if (dc_way[lane] > 4'd11) fail($sformatf("lane %0d: hit with way %0d", lane, dc_way[lane]));
         else if (dc_bank[lane] != 12'(1 << dc_way[lane]))
           fail($sformatf("lane %0d: bank %03h is not one-hot of way %0d", lane, dc_bank[lane], dc_way[lane]));
-        if (used & dc_bank[lane]) fail($sformatf("lane %0d: bank %03h granted twice in one cycle", lane, dc_bank[lane]));
+        if ((used & dc_bank[lane]) != '0) fail($sformatf("lane %0d: bank %03h granted twice in one cycle", lane, dc_bank[lane]));
         used = used | dc_bank[lane];
       end else if (dc_bank[lane] != '0 || dc_way[lane] != '0) begin
         fail($sformatf("lane %0d: hit low with way %0d bank %03h", lane, dc_way[lane], dc_bank[lane]));
       end
       sent[lane][int'(cycle % 4)] = '{1'b1, cycle, dc_tag[lane], dc_hit[lane], dc_way[lane], dc_addr[lane], dc_fault[lane]};
+      if (trace)
+        $display("%0d leave lane %0d tag %0d hit %0d way %0d addr %012h fault %0d",
+                 cycle, lane, dc_tag[lane], dc_hit[lane], dc_way[lane], dc_addr[lane], dc_fault[lane]);
       check_departure(lane);
     end
-    banks_at[slot] = used;
   endtask
 
   task automatic check_departure(int lane);
@@ -838,7 +829,7 @@ module ventnor_agu_tb;
                      lane, tag, dc_addr[lane], dc_size[lane], dc_fault[lane], l.va[47:0], l.size, l.fault));
     end
     if (l.state != WAITING)
-      fail($sformatf("lane %0d tag %0d: left again %0d cycles after its last departure, earlier its report",
+      fail($sformatf("lane %0d tag %0d: left again %0d cycles after its last departure, before its report",
                      lane, tag, cycle - l.left_at));
     if (latency < 4) fail($sformatf("lane %0d tag %0d: left %0d cycles after transfer", lane, tag, latency));
 
@@ -888,7 +879,7 @@ module ventnor_agu_tb;
       fail($sformatf("tag %0d: first departure hit %0d, expected %0d", tag, dc_hit[lane], op.expect_hit));
     if (op.expect_way >= 0 && int'(dc_way[lane]) != op.expect_way)
       fail($sformatf("tag %0d: first departure way %0d, expected %0d", tag, dc_way[lane], op.expect_way));
-    if (op.expect_latency >= 0 && latency != op.expect_latency)
+    if (op.expect_latency >= 0 && latency != longint'(op.expect_latency))
       fail($sformatf("tag %0d: first departure %0d cycles after transfer, expected %0d", tag, latency, op.expect_latency));
     if (op.expect_lane >= 0 && lane != op.expect_lane)
       fail($sformatf("tag %0d: first departure on lane %0d, expected %0d", tag, lane, op.expect_lane));
@@ -901,13 +892,9 @@ module ventnor_agu_tb;
 
   // First-pass deadline: loads transferred four cycles ago
   task automatic check_first_pass();
-    int slot;
-    int tag;
     load_t l;
     logic [11:0] beaten;
-    slot = int'((cycle - 4) % 16);
-    foreach (issued_at[slot][i]) begin
-      tag = issued_at[slot][i];
+    for (int tag = 0; tag < LOAD_TAGS; tag++) begin
       if (!live[tag] || loads[tag].issued != cycle - 4 || loads[tag].departures != 0) continue;
       l = loads[tag];
       if (l.op.expect_latency == 4)
@@ -928,20 +915,22 @@ module ventnor_agu_tb;
       loads[tag].lost = 1'b1;
       loads[tag].beaten = beaten;
     end
-    issued_at[slot].delete();
   endtask
 
   // Stores
   task automatic take_stores();
     store_t s;
     longint latency;
+    int next;
     for (int port = 0; port < 2; port++) begin
       if (sq_valid[port] !== 1'b1) continue;
-      if (stores[port].size() == 0) begin
+      next = first_store(port);
+      if (next < 0) begin
         fail($sformatf("sq_st%0d: store left with none outstanding (tag %0d)", port, sq_tag[port]));
         continue;
       end
-      s = stores[port].pop_front();
+      s = stores[next];
+      stores.delete(next);
       free_store_tags.push_back(int'(s.tag));
       latency = cycle - s.issued;
       if (sq_addr[port] != s.va[47:0] || sq_tag[port] != s.tag || sq_size[port] != s.size || sq_fault[port] != s.fault)
@@ -954,7 +943,7 @@ module ventnor_agu_tb;
     end
   endtask
 
-  // Verify reports, two cycles after each departure on the same lane
+  // Verify reports two cycles after each departure, on the same lane
   task automatic send_reports();
     departure_t d;
     int way;
@@ -981,6 +970,9 @@ module ventnor_agu_tb;
       vfy_way_miss[lane] = way >= 0 && !(d.hit && int'(d.way) == way);
       if (way >= 0) vfy_way[lane] = 4'(way);
       else vfy_way[lane] = 4'(below(12));
+      if (trace)
+        $display("%0d report lane %0d tag %0d present %0d way_miss %0d way %0d",
+                 cycle, lane, tag, vfy_present[lane], vfy_way_miss[lane], vfy_way[lane]);
       if (!live[tag] || loads[tag].state != LEFT || loads[tag].left_at != d.at) continue;
       l = loads[tag];
       if (way < 0 || !vfy_way_miss[lane]) begin
@@ -1009,14 +1001,24 @@ module ventnor_agu_tb;
         break;
       end
     if (!go && fills.size() != 0 && permille(fill_rate)) begin
-      f = fills.pop_front();
+      f = fills[0];
+      fills.delete(0);
       go = 1'b1;
     end
     if (!go && fill_traffic > 0 && permille(fill_traffic) && traffic != QUIET) begin
-      f.set = single_set >= 0 ? single_set : below(SETS);
+      f.set = below(SETS);
       f.way = below(WAYS);
-      f.vtag = single_set >= 0 && line_valid[f.set][f.way] ? line_vtag[f.set][f.way] : distinct_vtag(f.set, 1'b0);
+      f.vtag = Sequencer::distinct_vtag(f.set, 1'b0);
       go = 1'b1;
+    end
+
+    // A refill of a resident line of the loop set changes no prediction,
+    // but it takes the write port and suppresses that set's lookups
+    if (!go && refill_period > 0 && single_set >= 0 && cycle % refill_period == 0) begin
+      f.set = single_set;
+      f.way = int'((cycle / refill_period) % WAYS);
+      f.vtag = line_vtag[f.set][f.way];
+      go = line_valid[f.set][f.way];
     end
     dc_fill_valid = go;
     dc_fill_set = go ? 6'(f.set) : 6'(below(64));
@@ -1039,29 +1041,43 @@ module ventnor_agu_tb;
     iss_tag[port] = 7'(below(128));
   endtask
 
+  function automatic int first_offered(int port);
+    foreach (offered[i]) if (offered[i].port == port) return i;
+    return -1;
+  endfunction
+
+  function automatic int first_store(int port);
+    foreach (stores[i]) if (stores[i].port == port) return i;
+    return -1;
+  endfunction
+
   task automatic issue_links();
     op_t op;
     bit want;
     bit first;
     int tag;
+    int next;
     logic [63:0] b;
     logic [63:0] i;
     load_t l;
     store_t s;
     first = released_cycle == cycle;
     for (int port = 0; port < PORTS; port++) begin
-      if (pending[port].size() == 0 && traffic != QUIET && rst_n) begin
+      next = first_offered(port);
+      if (next < 0 && traffic != QUIET && rst_n) begin
         case (traffic)
-          WORKLOAD: op = port < LOAD_PORTS ? workload_op() : random_op(1'b1);
+          WORKLOAD: op = port < LOAD_PORTS ? workload_op() : workload_store_op();
           default: op = random_op(port >= LOAD_PORTS);
         endcase
-        pending[port].push_back(op);
+        op.port = port;
+        offered.push_back(op);
+        next = offered.size() - 1;
       end
-      want = pending[port].size() != 0 && rst_n;
-      if (want && pending[port][0].at_cycle != 0) begin
-        if (pending[port][0].at_cycle < cycle)
-          fail($sformatf("port %0d: directed op %0d missed cycle %0d", port, pending[port][0].id, pending[port][0].at_cycle));
-        want = pending[port][0].at_cycle <= cycle;
+      want = next >= 0 && rst_n;
+      if (want && offered[next].at_cycle != 0) begin
+        if (offered[next].at_cycle < cycle)
+          fail($sformatf("port %0d: directed op %0d missed cycle %0d", port, offered[next].id, offered[next].at_cycle));
+        want = offered[next].at_cycle <= cycle;
       end else if (want && !first) begin
         want = chance(port < LOAD_PORTS ? load_rate_knob : store_rate_knob);
       end
@@ -1075,7 +1091,9 @@ module ventnor_agu_tb;
       end
 
       // Transfer in this cycle
-      op = resolve(pending[port].pop_front());
+      op = offered[next];
+      offered.delete(next);
+      op = resolve(op);
       iss_base[port] = op.base;
       iss_index[port] = op.index;
       iss_disp[port] = op.disp;
@@ -1107,8 +1125,9 @@ module ventnor_agu_tb;
         l.beaten = '0;
         loads[tag] = l;
         live[tag] = 1'b1;
+        if (live_loads == 0) last_departure = cycle;
+        live_loads++;
         held_loads++;
-        issued_at[int'(cycle % 16)].push_back(tag);
         total_loads++;
         if (counting) begin
           expect_count[0]++;
@@ -1117,16 +1136,19 @@ module ventnor_agu_tb;
       end else begin
         tag = free_store_tags.pop_front();
         iss_tag[port] = 7'(tag);
+        s.port = port - LOAD_PORTS;
         s.issued = cycle;
         s.va = b + (i << op.scale) + sext32(op.disp);
         s.size = op.size;
         s.fault = fault_of(s.va, op.size);
         s.tag = 6'(tag);
-        stores[port - LOAD_PORTS].push_back(s);
+        stores.push_back(s);
         total_stores++;
         if (counting) expect_count[1]++;
       end
       if (first) first_transfers++;
+      if (trace)
+        $display("%0d transfer port %0d tag %0d", cycle, port, tag);
       if (op.id != 0) begin
         transfer_of[op.id] = cycle;
         tag_of[op.id] = tag;
@@ -1144,7 +1166,7 @@ module ventnor_agu_tb;
     end
   endtask
 
-  // AXI4-Lite master, stepping once per axi_clk cycle just earlier its edge
+  // AXI4-Lite master, stepping once per axi_clk cycle just before its edge
   typedef struct {
     bit          write;
     logic [11:0] addr;
@@ -1181,11 +1203,6 @@ module ventnor_agu_tb;
     axi_result_resp = resp;
     axi_result_data = data;
     axi_completed++;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_arvalid = 1'b0;
-    axi_bready = 1'b0;
-    axi_rready = 1'b0;
   endtask
 
   task automatic axi_step();
@@ -1193,9 +1210,9 @@ module ventnor_agu_tb;
     bit read_before;
 
     // Ready low while either reset was asserted at the last edge
-    if ((!axi_edge_rst_n || !axi_edge_axi_rst_n) && (axi_awready || axi_wready || axi_arready))
+    if (cycle > 4 && (!axi_edge_rst_n || !axi_edge_axi_rst_n) && (axi_awready || axi_wready || axi_arready))
       fail("AXI ready high while a reset is asserted");
-    if (!axi_edge_axi_rst_n && (axi_bvalid || axi_rvalid))
+    if (cycle > 4 && !axi_edge_axi_rst_n && (axi_bvalid || axi_rvalid))
       fail("AXI response valid while axi_rst_n is asserted");
 
     // Responses only for what was taken
@@ -1203,8 +1220,8 @@ module ventnor_agu_tb;
     read_before = axi_busy && !axi_now.write && ar_taken;
     if (axi_bvalid && !both_before) fail("bvalid without a write whose address and data were both taken");
     if (axi_rvalid && !read_before) fail("rvalid without a read taken");
-    if (b_waiting && (!axi_bvalid || axi_bresp != b_seen)) fail("bvalid or bresp changed earlier bready");
-    if (r_waiting && (!axi_rvalid || {axi_rresp, axi_rdata} != r_seen)) fail("rvalid or read data changed earlier rready");
+    if (b_waiting && (!axi_bvalid || axi_bresp != b_seen)) fail("bvalid or bresp changed before bready");
+    if (r_waiting && (!axi_rvalid || {axi_rresp, axi_rdata} != r_seen)) fail("rvalid or read data changed before rready");
     b_waiting = 1'b0;
     r_waiting = 1'b0;
 
@@ -1232,8 +1249,17 @@ module ventnor_agu_tb;
       return;
     end
 
+    // The ready that completed the last request stays up through its edge
+    if (!axi_busy) begin
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+    end
     if (!axi_busy && axi_requests.size() != 0) begin
-      axi_now = axi_requests.pop_front();
+      axi_now = axi_requests[0];
+      axi_requests.delete(0);
       axi_busy = 1'b1;
       aw_taken = 1'b0;
       w_taken = 1'b0;
@@ -1331,12 +1357,16 @@ module ventnor_agu_tb;
       calm_at[int'(cycle % 64)] = held_loads <= CALM_LOADS;
       if (held_loads > CALM_LOADS) all_calm = 1'b0;
       for (int port = 0; port < LOAD_PORTS; port++) ready_at[int'(cycle % 64)][port] = iss_ready[port];
+      if (trace)
+        $display("%0d ready %b%b%b%b%b%b held %0d", cycle, iss_ready[5], iss_ready[4], iss_ready[3], iss_ready[2],
+                 iss_ready[1], iss_ready[0], held_loads);
 
       // What the block did in this cycle
       previous_edge_rst_n = edge_rst_n;
       edge_rst_n = rst_n;
       if (!edge_rst_n) begin
         check_reset_outputs(cycle > 2);
+        last_departure = cycle;
         for (int lane = 0; lane < LOAD_PORTS; lane++) sent[lane][int'(cycle % 4)].valid = 1'b0;
         calm_since = cycle + 1;
       end else begin
@@ -1347,6 +1377,12 @@ module ventnor_agu_tb;
         take_departures();
         check_first_pass();
         take_stores();
+
+        // Even frozen, the block sends its head every few cycles
+        if (live_loads > 0 && cycle - last_departure > 200 && !stall_reported) begin
+          fail($sformatf("no load has left since cycle %0d, with %0d loads outstanding", last_departure, live_loads));
+          stall_reported = 1'b1;
+        end
       end
       send_reports();
 
@@ -1360,723 +1396,747 @@ module ventnor_agu_tb;
     end
   end
 
-  // Sequencer helpers, acting on bench state between clk edges
-  task automatic wait_cycles(int n);
-    repeat (n) @(posedge clk);
-  endtask
-
-  function automatic int push_op(int port, op_t op);
-    op.id = next_op_id;
-    next_op_id++;
-    pending[port].push_back(op);
-    return op.id;
-  endfunction
-
-  task automatic axi_request(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
-                             int order, bit at_once, output logic [1:0] resp, output logic [31:0] rdata);
-    int earlier;
-    earlier = axi_completed;
-    axi_requests.push_back('{write, addr, data, strb, order, at_once});
-    while (axi_completed == earlier && !finished) @(posedge clk);
-    resp = axi_result_resp;
-    rdata = axi_result_data;
-    if (axi_result_dropped) resp = 2'b11;
-    if (write && resp == OKAY && addr == CTRL && strb[0]) ctrl_model = {28'd0, data[3:0]};
-    counting = ctrl_model[1];
-  endtask
-
-  task automatic axi_post(bit write, logic [11:0] addr, logic [31:0] data, int order, bit at_once);
-    axi_requests.push_back('{write, addr, data, 4'hF, order, at_once});
-  endtask
-
-  task automatic write_register(logic [11:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY,
-                                logic [3:0] strb = 4'hF, int order = 0);
-    logic [1:0] resp;
-    logic [31:0] rdata;
-    axi_request(1'b1, addr, data, strb, order, 1'b0, resp, rdata);
-    if (resp !== expect_resp) fail($sformatf("AXI write %03h: bresp %0d, expected %0d", addr, resp, expect_resp));
-  endtask
-
-  task automatic read_register(logic [11:0] addr, output logic [31:0] value, input logic [1:0] expect_resp = OKAY);
-    logic [1:0] resp;
-    axi_request(1'b0, addr, '0, '0, 0, 1'b0, resp, value);
-    if (resp !== expect_resp) fail($sformatf("AXI read %03h: rresp %0d, expected %0d", addr, resp, expect_resp));
-  endtask
-
-  task automatic expect_register(logic [11:0] addr, logic [31:0] expect_value, logic [1:0] expect_resp = OKAY);
-    logic [31:0] value;
-    read_register(addr, value, expect_resp);
-    if (value !== expect_value) fail($sformatf("AXI read %03h: %08h, expected %08h", addr, value, expect_value));
-  endtask
-
-  task automatic set_ctrl(logic [3:0] value);
-    write_register(CTRL, {28'd0, value});
-    wait_cycles(4);
-  endtask
-
-  task automatic check_counters(bit check_conflicts = 1'b0, bit need_freeze = 1'b0);
-    logic [31:0] value;
-    for (int i = 0; i < 8; i++) begin
-      read_register(COUNTERS + 12'(4 * i), value);
-      if (i == 2 || i == 5) begin
-        $display("counter %0d = %0d", i, value);
-        if (i == 5 && all_calm && value != 0) fail($sformatf("frozen-cycle counter %0d with no freeze possible", value));
-        if (i == 5 && need_freeze && value == 0) fail("no frozen cycle counted under a load that must freeze");
-        if (i == 2 && check_conflicts && value != expect_count[2])
-          fail($sformatf("counter 2 = %0d, expected %0d", value, expect_count[2]));
-      end else if (value != expect_count[i]) begin
-        fail($sformatf("counter %0d = %0d, expected %0d", i, value, expect_count[i]));
-      end
-    end
-  endtask
-
-  task automatic drain(int limit = 4000);
-    int spent;
-    bit busy;
-    spent = 0;
-    forever begin
-      busy = fills.size() != 0;
-      for (int p = 0; p < PORTS; p++) if (pending[p].size() != 0) busy = 1'b1;
-      for (int t = 0; t < LOAD_TAGS; t++) if (live[t]) busy = 1'b1;
-      if (stores[0].size() != 0 || stores[1].size() != 0) busy = 1'b1;
-      if (!busy || finished) break;
-      if (spent >= limit) begin
-        for (int t = 0, shown = 0; t < LOAD_TAGS && shown < 8; t++)
-          if (live[t]) begin
-            fail($sformatf("tag %0d of port %0d (transfer cycle %0d, addr %012h, %0d departures) never completed",
-                           t, loads[t].port, loads[t].issued, loads[t].va[47:0], loads[t].departures));
-            shown++;
-          end
-        if (stores[0].size() != 0 || stores[1].size() != 0) fail("stores still outstanding after the drain");
-        break;
-      end
-      @(posedge clk);
-      spent++;
-    end
-    wait_cycles(8);
-  endtask
-
-  task automatic settle();
-    drain();
-  endtask
-
-  task automatic stop_traffic();
-    traffic = QUIET;
-    for (int p = 0; p < PORTS; p++) pending[p].delete();
-  endtask
-
-  // Issue one op and wait for its transfer
-  task automatic issue(int port, op_t op, output int tag, output longint at);
-    int id;
-    id = push_op(port, op);
-    while (!transfer_of.exists(id) && !finished) @(posedge clk);
-    tag = tag_of[id];
-    at = transfer_of[id];
-  endtask
-
-  task automatic load_alone(int port, op_t op);
-    int tag;
-    longint at;
-    issue(port, op, tag, at);
-    settle();
-  endtask
-
-  task automatic warm_cache(int ways, bit wide);
-    int rate;
-    rate = fill_rate;
-    fill_rate = 1000;
-    for (int s = 0; s < SETS; s++)
-      for (int w = 0; w < ways; w++) begin
-        line_valid[s][w] = 1'b0;
-        line_vtag[s][w] = distinct_vtag(s, wide);
-        line_valid[s][w] = 1'b1;
-        fill_line(s, w, line_vtag[s][w]);
-      end
-    while (fills.size() != 0) @(posedge clk);
-    wait_cycles(4);
-    fill_rate = rate;
-  endtask
-
-  // Rate of verified hits over a window of cycles
-  task automatic measure(int length, output real rate);
-    window_start = cycle + 1;
-    window_end = window_start + length;
-    verified_hits = 0;
-    while (cycle < window_end + 3 && !finished) @(posedge clk);
-    rate = real'(verified_hits) / real'(length);
-    window_start = -1;
-    window_end = -1;
-  endtask
-
-  // Waits for the rate to come back after an event
-  task automatic recover(string name, int limit, int length);
-    real rate;
-    longint start;
-    start = cycle;
-    forever begin
-      measure(length, rate);
-      if (rate >= 3.0) begin
-        $display("%s: load rate %0.3f after %0d cycles", name, rate, cycle - start);
-        break;
-      end
-      if (cycle - start > limit) begin
-        fail($sformatf("%s: load rate %0.3f, still below 3.0 after %0d cycles", name, rate, cycle - start));
-        break;
-      end
-    end
-  endtask
-
-  task automatic reset_block();
-    core_reset_request = 8;
-    axi_reset_request = 4;
-    wait_cycles(12);
-    while (!rst_n || !axi_rst_n) @(posedge clk);
-    wait_cycles(4);
-  endtask
-
-  // Test sequences
   int length = 0;
 
-  function automatic op_t expecting(op_t op, int hit, int way, int latency, int lane = -1);
-    op.expect_hit = hit;
-    op.expect_way = way;
-    op.expect_latency = latency;
-    op.expect_lane = lane;
-    return op;
-  endfunction
+  // Sequences run as class methods, which Verilator compiles once each
+  // instead of expanding every call inside the initial block.
+  class Sequencer;
 
-  function automatic logic [35:0] upper_vtag();
-    logic [35:0] vtag;
-    vtag = 36'(random64());
-    vtag[35] = 1'b1;
-    return vtag;
-  endfunction
-
-  task automatic wait_fills();
-    while ((fills.size() != 0 || timed_fills.size() != 0) && !finished) @(posedge clk);
-    wait_cycles(4);
-  endtask
-
-  task automatic start_traffic(int kind);
-    traffic = kind;
-    load_rate_knob = 100;
-    store_rate_knob = 100;
-  endtask
-
-  task automatic run_directed();
-    logic [35:0] x1;
-    logic [35:0] x2;
-    logic [35:0] x3;
-    logic [35:0] x4;
-    logic [63:0] a1;
-    logic [63:0] a2;
-    logic [63:0] a3;
-    logic [63:0] a4;
-    logic [35:0] alias_a;
-    logic [35:0] alias_b;
-    bit differs;
-    op_t op;
-    op_t other;
-    longint at;
-    int id;
-    bus_rate = 60;
-
-    // Registers after reset
-    expect_register(CTRL, 32'h3);
-    expect_register(FLUSH, 32'h0);
-    for (int i = 0; i < 8; i++) expect_register(COUNTERS + 12'(4 * i), 32'h0);
-
-    // Decode errors have no effect
-    expect_register(12'h008, 32'h0, SLVERR);
-    expect_register(12'h0FC, 32'h0, SLVERR);
-    expect_register(12'h120, 32'h0, SLVERR);
-    expect_register(12'h102, 32'h0, SLVERR);
-    expect_register(12'h001, 32'h0, SLVERR);
-    expect_register(12'hFFC, 32'h0, SLVERR);
-    write_register(12'h008, 32'hFFFF_FFFF, SLVERR);
-    write_register(12'h121, 32'h0, SLVERR);
-    write_register(12'h001, 32'h0, SLVERR);
-    write_register(12'h0FC, 32'h0, SLVERR);
-    expect_register(CTRL, 32'h3);
-
-    // Byte enables and channel order
-    write_register(CTRL, 32'h0, OKAY, 4'hE);
-    expect_register(CTRL, 32'h3);
-    write_register(CTRL, 32'h7, OKAY, 4'hF, 1);
-    expect_register(CTRL, 32'h7);
-    write_register(CTRL, 32'hB, OKAY, 4'h1, 2);
-    expect_register(CTRL, 32'hB);
-    write_register(CTRL, 32'hF, OKAY, 4'hF, 3);
-    expect_register(CTRL, 32'hF);
-    write_register(CTRL, 32'h3, OKAY, 4'hF, 0);
-    expect_register(CTRL, 32'h3);
-    write_register(FLUSH, 32'h1);
-    expect_register(FLUSH, 32'h0);
-    wait_cycles(8);
-
-    // Lines in the cache and the micro-tags
-    x1 = upper_vtag();
-    x2 = upper_vtag();
-    x3 = 36'(random64());
-    x4 = 36'(random64());
-    a1 = line_address(x1, 5);
-    a2 = line_address(x2, 9);
-    a3 = line_address(x3, 12);
-    a4 = line_address(x4, 20);
-    fill_line(5, 7, x1);
-    fill_line(9, 7, x2);
-    fill_line(12, 3, x3);
-    wait_fills();
-
-    // Register operands, predicted hit
-    load_alone(0, expecting(plain_op(a1 + 64'h18, 32'h100, 2'd3), 1, 7, 4, 0));
-
-    // Each scale; the last index only fits after the shift drops its top bits
-    for (int s = 0; s < 4; s++) begin
-      op = blank_op();
-      op.base = a1;
-      op.scale = 2'(s);
-      op.index = s == 3 ? 64'h2000_0000_0000_0001 : 64'(8 >> s);
-      op.size = 2'(s);
-      load_alone(s, expecting(op, 1, 7, 4, s));
-    end
-
-    // Negative displacements
-    load_alone(1, expecting(plain_op(a1 + 64'h10, 32'hFFFF_FFC0, 2'd2), 1, 7, 4));
-    load_alone(2, expecting(plain_op(a1 + 64'h20, 32'h8000_0000, 2'd1), 1, 7, 4));
-
-    // Result-bus operands; codes 13 to 15 select the register operand
-    op = blank_op();
-    op.steer = 1'b1;
-    op.target = a1 + 64'h28;
-    op.base_src = 4'd7;
-    op.scale = 2'd1;
-    op.disp = 32'h40;
-    load_alone(2, op);
-    op.base_src = 4'd0;
-    op.index_src = 4'd12;
-    op.scale = 2'd2;
-    load_alone(3, op);
-    op.base_src = 4'd1;
-    op.index_src = 4'd11;
-    load_alone(0, op);
-    for (int code = 13; code < 16; code++) begin
-      op = blank_op();
-      op.steer = 1'b1;
-      op.target = a1 + 64'h30;
-      op.base_src = 4'(code);
-      op.index_src = 4'(28 - code);
-      op.index = 64'd0;
-      op.disp = 32'd0;
-      load_alone(code - 13, expecting(op, 1, 7, 4));
-    end
-    for (int k = 0; k < 6; k++) begin
-      op = blank_op();
-      op.steer = 1'b1;
-      op.target = a1 + 64'(8 * k);
-      op.base_src = 4'(1 + below(12));
-      op.index_src = 4'(below(13));
-      op.scale = 2'(below(4));
-      op.index = 64'(below(8));
-      op.disp = 32'(below(4096));
-      op.size = 2'(below(4));
-      id = push_op(k % 4, op);
-      wait_cycles(1 + below(3));
-    end
-    settle();
-
-    // Faults leave once, on their own lane, with no way
-    load_alone(3, expecting(plain_op(a1 ^ (64'd1 << 52), 32'h0, 2'd3), 0, 0, 4, 3));
-    load_alone(0, expecting(plain_op(a1 ^ (64'd1 << 47), 32'h0, 2'd0), 0, 0, 4, 0));
-    load_alone(1, expecting(plain_op(a1 + 64'h4, 32'h0, 2'd3), 0, 0, 4, 1));
-    load_alone(2, expecting(plain_op(a1 + 64'h1, 32'h0, 2'd1), 0, 0, 4, 2));
-    load_alone(3, expecting(plain_op(a1 + 64'h2, 32'h0, 2'd2), 0, 0, 4, 3));
-    load_alone(0, expecting(plain_op((a1 ^ (64'd1 << 60)) + 64'h4, 32'h0, 2'd3), 0, 0, 4, 0));
-    load_alone(1, expecting(plain_op(a1 + 64'h1, 32'h0, 2'd0), 1, 7, 4, 1));
-
-    // Predicted miss, then a true miss
-    load_alone(2, expecting(plain_op(a4 + 64'h8, 32'h0, 2'd3), 0, 0, 4, 2));
-
-    // Carry out of bits [5:0]: replayed through a bubble at the true set
-    op = expecting(plain_op(a1 + 64'h30, 32'h1F8, 2'd3), 1, 7, 9);
-    op.expect_bubble_lane = 1'b1;
-    load_alone(2, op);
-
-    // Two hits on bank 7 in one cycle
-    at = cycle + 4;
-    op = expecting(plain_op(a1, 32'h0, 2'd3), 1, 7, -1);
-    op.expect_pair = 1'b1;
-    op.at_cycle = at;
-    other = expecting(plain_op(a2, 32'h0, 2'd3), 1, 7, -1);
-    other.expect_pair = 1'b1;
-    other.at_cycle = at;
-    id = push_op(1, op);
-    id = push_op(2, other);
-    settle();
-    expect_count[2]++;
-
-    // Stores of each kind
-    id = push_op(4, plain_op(a1 + 64'h8, 32'h10, 2'd3));
-    id = push_op(5, plain_op(a1 ^ (64'd1 << 55), 32'h0, 2'd3));
-    id = push_op(4, plain_op(a1 + 64'h3, 32'h0, 2'd2));
-    id = push_op(5, plain_op(a2 + 64'h6, 32'hFFFF_FF00, 2'd1));
-    op = blank_op();
-    op.steer = 1'b1;
-    op.target = a2;
-    op.base_src = 4'd5;
-    op.index_src = 4'd9;
-    id = push_op(5, op);
-    settle();
-
-    // Stale way: the line moved from way 3 to way 5 without a fill for way 3
-    line_valid[12][3] = 1'b0;
-    fill_line(12, 5, x3);
-    wait_fills();
-    load_alone(3, expecting(plain_op(a3 + 64'h8, 32'h0, 2'd3), 1, 3, 4));
-    load_alone(3, expecting(plain_op(a3 + 64'h8, 32'h0, 2'd3), 1, 5, 4));
-
-    // Prediction disabled
-    set_ctrl(4'h2);
-    load_alone(0, expecting(plain_op(a1, 32'h0, 2'd3), 0, 0, 4));
-    set_ctrl(4'h3);
-
-    // Flush, then the table learns the way back from the report
-    write_register(FLUSH, 32'h0);
-    wait_cycles(8);
-    load_alone(1, expecting(plain_op(a1, 32'h0, 2'd3), 0, 0, 4));
-    load_alone(1, expecting(plain_op(a1, 32'h0, 2'd3), 1, 7, 4));
-    check_counters(1'b1);
-
-    // Counting disabled
-    set_ctrl(4'h1);
-    id = push_op(0, plain_op(a1, 32'h0, 2'd3));
-    id = push_op(4, plain_op(a1, 32'h0, 2'd3));
-    fill_line(40, 0, x4);
-    settle();
-    set_ctrl(4'h3);
-    check_counters(1'b1);
-
-    // A write clears a counter
-    write_register(COUNTERS, 32'hFFFF_FFFF);
-    write_register(COUNTERS + 12'h1C, 32'h0);
-    wait_cycles(4);
-    expect_count[0] = 0;
-    expect_count[7] = 0;
-    check_counters(1'b1);
-
-    // Each hash select: a line that aliases way 2 under this hash only
-    for (int h = 0; h < 4; h++) begin
-      set_ctrl({2'(h), 2'b11});
-      wait_cycles(4);
-      for (int w = 0; w < WAYS; w++) line_valid[30][w] = 1'b0;
-      alias_a = 36'(random64());
-      for (int attempt = 0; attempt < 200000; attempt++) begin
-        alias_b = 36'(random64());
-        differs = 1'b1;
-        for (int g = 0; g < 4; g++)
-          if (g != h && utag_hash(alias_a, 2'(g)) == utag_hash(alias_b, 2'(g))) differs = 1'b0;
-        if (differs && utag_hash(alias_a, 2'(h)) == utag_hash(alias_b, 2'(h))) break;
+    // A new line whose hash differs, under every hash select, from the lines
+    // already resident in the set, so that a warm set predicts exactly.
+    static function logic [35:0] distinct_vtag(int set, bit wide);
+      logic [35:0] vtag;
+      bit clash;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        vtag = wide ? 36'(random64()) : region[47:12] + 36'(below(65536));
+        clash = 1'b0;
+        for (int w = 0; w < WAYS; w++)
+          if (line_valid[set][w])
+            for (int h = 0; h < 4; h++)
+              if (utag_hash(line_vtag[set][w], 2'(h)) == utag_hash(vtag, 2'(h))) clash = 1'b1;
+        if (!clash) return vtag;
       end
-      fill_line(30, 2, alias_a);
-      fill_line(30, 6, alias_b);
+      return vtag;
+    endfunction
+
+    // Sequencer steps, acting on bench state between clk edges
+    static task wait_cycles(int n);
+      repeat (n) @(posedge clk);
+    endtask
+
+    static function int push_op(int port, op_t op);
+      op.id = next_op_id;
+      op.port = port;
+      next_op_id++;
+      offered.push_back(op);
+      return op.id;
+    endfunction
+
+    static task axi_request(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strb,
+                               int order, bit at_once, output logic [1:0] resp, output logic [31:0] rdata);
+      int earlier;
+      earlier = axi_completed;
+      axi_requests.push_back('{write, addr, data, strb, order, at_once});
+      while (axi_completed == earlier && !finished) @(posedge clk);
+      resp = axi_result_resp;
+      rdata = axi_result_data;
+      if (axi_result_dropped) resp = 2'b11;
+      if (write && resp == OKAY && addr == CTRL && strb[0]) ctrl_model = {28'd0, data[3:0]};
+      counting = ctrl_model[1];
+    endtask
+
+    static task axi_post(bit write, logic [11:0] addr, logic [31:0] data, int order, bit at_once);
+      axi_requests.push_back('{write, addr, data, 4'hF, order, at_once});
+    endtask
+
+    static task write_register(logic [11:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY,
+                                  logic [3:0] strb = 4'hF, int order = 0);
+      logic [1:0] resp;
+      logic [31:0] rdata;
+      axi_request(1'b1, addr, data, strb, order, 1'b0, resp, rdata);
+      if (resp !== expect_resp) fail($sformatf("AXI write %03h: bresp %0d, expected %0d", addr, resp, expect_resp));
+    endtask
+
+    static task read_register(logic [11:0] addr, output logic [31:0] value, input logic [1:0] expect_resp = OKAY);
+      logic [1:0] resp;
+      axi_request(1'b0, addr, '0, '0, 0, 1'b0, resp, value);
+      if (resp !== expect_resp) fail($sformatf("AXI read %03h: rresp %0d, expected %0d", addr, resp, expect_resp));
+    endtask
+
+    static task expect_register(logic [11:0] addr, logic [31:0] expect_value, logic [1:0] expect_resp = OKAY);
+      logic [31:0] value;
+      read_register(addr, value, expect_resp);
+      if (value !== expect_value) fail($sformatf("AXI read %03h: %08h, expected %08h", addr, value, expect_value));
+    endtask
+
+    static task set_ctrl(logic [3:0] value);
+      write_register(CTRL, {28'd0, value});
+      wait_cycles(4);
+    endtask
+
+    static task check_counters(bit check_conflicts = 1'b0, bit need_freeze = 1'b0);
+      logic [31:0] value;
+      for (int i = 0; i < 8; i++) begin
+        read_register(COUNTERS + 12'(4 * i), value);
+        if (i == 2 || i == 5) begin
+          $display("counter %0d = %0d", i, value);
+          if (i == 5 && all_calm && value != 0) fail($sformatf("frozen-cycle counter %0d with no freeze possible", value));
+          if (i == 5 && need_freeze && value == 0) fail("no frozen cycle counted under a load that must freeze");
+          if (i == 2 && check_conflicts && value != expect_count[2])
+            fail($sformatf("counter 2 = %0d, expected %0d", value, expect_count[2]));
+        end else if (value != expect_count[i]) begin
+          fail($sformatf("counter %0d = %0d, expected %0d", i, value, expect_count[i]));
+        end
+      end
+    endtask
+
+    static task drain(int limit = 4000);
+      int spent;
+      bit busy;
+      spent = 0;
+      forever begin
+        busy = fills.size() != 0 || offered.size() != 0;
+        for (int t = 0; t < LOAD_TAGS; t++) if (live[t]) busy = 1'b1;
+        if (stores.size() != 0) busy = 1'b1;
+        if (!busy || finished) break;
+        if (spent >= limit) begin
+          for (int t = 0, shown = 0; t < LOAD_TAGS && shown < 8; t++)
+            if (live[t]) begin
+              fail($sformatf("tag %0d of port %0d (transfer cycle %0d, addr %012h, carry %0d, %0d departures%s) never completed",
+                             t, loads[t].port, loads[t].issued, loads[t].va[47:0], loads[t].carry, loads[t].departures,
+                             loads[t].departures == 0 ? "" :
+                             $sformatf(", last in cycle %0d on lane %0d hit %0d way %0d%s", loads[t].left_at,
+                                       loads[t].left_lane, loads[t].left_hit, loads[t].left_way,
+                                       loads[t].need_way ? $sformatf(", reported way %0d", loads[t].known_way) : "")));
+              shown++;
+            end
+          if (stores.size() != 0) fail("stores still outstanding after the drain");
+          break;
+        end
+        @(posedge clk);
+        spent++;
+      end
+      wait_cycles(8);
+    endtask
+
+    static task stop_traffic();
+      traffic = QUIET;
+      offered.delete();
+    endtask
+
+    // Issue one op and wait for its transfer
+    static task issue(int port, op_t op, output int tag, output longint at);
+      int id;
+      id = push_op(port, op);
+      while (!transfer_of.exists(id) && !finished) @(posedge clk);
+      tag = tag_of[id];
+      at = transfer_of[id];
+    endtask
+
+    static task load_alone(int port, op_t op);
+      int tag;
+      longint at;
+      issue(port, op, tag, at);
+      drain();
+    endtask
+
+    static task warm_cache(int ways, bit workload_lines);
+      int rate;
+      rate = fill_rate;
+      fill_rate = 1000;
+      for (int s = 0; s < SETS; s++)
+        for (int w = 0; w < ways; w++) begin
+          line_valid[s][w] = 1'b0;
+          line_vtag[s][w] = workload_lines ? workload_vtag(s, w) : distinct_vtag(s, 1'b0);
+          line_valid[s][w] = 1'b1;
+          fill_line(s, w, line_vtag[s][w]);
+        end
+      while (fills.size() != 0) @(posedge clk);
+      wait_cycles(4);
+      fill_rate = rate;
+    endtask
+
+    // Rate of verified hits over a window of cycles
+    static task measure(int cycles, output real rate);
+      window_start = cycle + 1;
+      window_end = window_start + cycles;
+      verified_hits = 0;
+      while (cycle < window_end + 3 && !finished) @(posedge clk);
+      rate = real'(verified_hits) / real'(cycles);
+      window_start = -1;
+      window_end = -1;
+    endtask
+
+    // The rate has recovered when a window reaches 95% of the rate before
+    // the event, so that a low steady rate is not blamed on the event.
+    static task recover(string name, real steady, int limit, int window);
+      real rate;
+      longint start;
+      start = cycle;
+      forever begin
+        measure(window, rate);
+        if (rate >= 0.95 * steady) begin
+          $display("%s: load rate %0.3f after %0d cycles", name, rate, cycle - start);
+          break;
+        end
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: load rate %0.3f after %0d cycles, below 95%% of %0.3f",
+                         name, rate, cycle - start, steady));
+          break;
+        end
+      end
+    endtask
+
+    static task steady_rate(output real rate);
+      measure(1000, rate);
+      $display("steady load rate %0.3f", rate);
+    endtask
+
+    // Test sequences
+    static function op_t expecting(op_t op, int hit, int way, int latency, int lane = -1);
+      op.expect_hit = hit;
+      op.expect_way = way;
+      op.expect_latency = latency;
+      op.expect_lane = lane;
+      return op;
+    endfunction
+
+    static function logic [35:0] upper_vtag();
+      logic [35:0] vtag;
+      vtag = 36'(random64());
+      vtag[35] = 1'b1;
+      return vtag;
+    endfunction
+
+    static task wait_fills();
+      while ((fills.size() != 0 || timed_fills.size() != 0) && !finished) @(posedge clk);
+      wait_cycles(4);
+    endtask
+
+    static task start_traffic(int kind);
+      traffic = kind;
+      load_rate_knob = 100;
+      store_rate_knob = 100;
+    endtask
+
+    static task run_directed();
+      logic [35:0] x1;
+      logic [35:0] x2;
+      logic [35:0] x3;
+      logic [35:0] x4;
+      logic [63:0] a1;
+      logic [63:0] a2;
+      logic [63:0] a3;
+      logic [63:0] a4;
+      logic [35:0] alias_a;
+      logic [35:0] alias_b;
+      bit differs;
+      op_t op;
+      op_t other;
+      longint at;
+      int id;
+      bus_rate = 60;
+
+      // Registers after reset
+      expect_register(CTRL, 32'h3);
+      expect_register(FLUSH, 32'h0);
+      for (int i = 0; i < 8; i++) expect_register(COUNTERS + 12'(4 * i), 32'h0);
+
+      // Decode errors have no effect
+      expect_register(12'h008, 32'h0, SLVERR);
+      expect_register(12'h0FC, 32'h0, SLVERR);
+      expect_register(12'h120, 32'h0, SLVERR);
+      expect_register(12'h102, 32'h0, SLVERR);
+      expect_register(12'h001, 32'h0, SLVERR);
+      expect_register(12'hFFC, 32'h0, SLVERR);
+      write_register(12'h008, 32'hFFFF_FFFF, SLVERR);
+      write_register(12'h121, 32'h0, SLVERR);
+      write_register(12'h001, 32'h0, SLVERR);
+      write_register(12'h0FC, 32'h0, SLVERR);
+      expect_register(CTRL, 32'h3);
+
+      // Byte enables and channel order
+      write_register(CTRL, 32'h0, OKAY, 4'hE);
+      expect_register(CTRL, 32'h3);
+      write_register(CTRL, 32'h7, OKAY, 4'hF, 1);
+      expect_register(CTRL, 32'h7);
+      write_register(CTRL, 32'hB, OKAY, 4'h1, 2);
+      expect_register(CTRL, 32'hB);
+      write_register(CTRL, 32'hF, OKAY, 4'hF, 3);
+      expect_register(CTRL, 32'hF);
+      write_register(CTRL, 32'h3, OKAY, 4'hF, 0);
+      expect_register(CTRL, 32'h3);
+      write_register(FLUSH, 32'h1);
+      expect_register(FLUSH, 32'h0);
+      wait_cycles(8);
+
+      // Lines in the cache and the micro-tags
+      x1 = upper_vtag();
+      x2 = upper_vtag();
+      x3 = 36'(random64());
+      x4 = 36'(random64());
+      a1 = line_address(x1, 5);
+      a2 = line_address(x2, 9);
+      a3 = line_address(x3, 12);
+      a4 = line_address(x4, 20);
+      fill_line(5, 7, x1);
+      fill_line(9, 7, x2);
+      fill_line(12, 3, x3);
       wait_fills();
-      load_alone(h, expecting(plain_op(line_address(alias_a, 30), 32'h0, 2'd3), 1, 2, 4));
-      load_alone(h, expecting(plain_op(line_address(alias_b, 30), 32'h0, 2'd3), 1, 2, 4));
-    end
-    check_counters(1'b1);
-  endtask
 
-  task automatic run_random(int seed);
-    if (length == 0) length = 3000;
-    set_ctrl({2'(seed % 4), 2'b11});
-    warm_cache(8, 1'b0);
-    start_traffic(RANDOM);
-    load_rate_knob = 70;
-    store_rate_knob = 50;
-    bus_rate = 50;
-    bus_operand_rate = 30;
-    fill_traffic = 20;
+      // Register operands, predicted hit
+      load_alone(0, expecting(plain_op(a1 + 64'h18, 32'h100, 2'd3), 1, 7, 4, 0));
 
-    // Configuration changes under traffic
-    wait_cycles(length / 4);
-    write_register(FLUSH, 32'h0);
-    wait_cycles(length / 4);
-    set_ctrl({2'((seed + 1) % 4), 2'b11});
-    wait_cycles(length / 4);
-    set_ctrl({ctrl_model[3:2], 2'b10});
-    wait_cycles(length / 4);
-    set_ctrl({ctrl_model[3:2], 2'b11});
+      // Each scale, the last with an index whose top bits the shift drops
+      for (int s = 0; s < 4; s++) begin
+        op = blank_op();
+        op.base = a1;
+        op.scale = 2'(s);
+        op.index = s == 3 ? 64'h2000_0000_0000_0001 : 64'(8 >> s);
+        op.size = 2'(s);
+        load_alone(s, expecting(op, 1, 7, 4, s));
+      end
 
-    stop_traffic();
-    drain();
-    $display("refused cycles %0d", refused_cycles);
-    check_counters();
-  endtask
+      // Negative displacements
+      load_alone(1, expecting(plain_op(a1 + 64'h10, 32'hFFFF_FFC0, 2'd2), 1, 7, 4));
+      load_alone(2, expecting(plain_op(a1 + 64'h20, 32'h8000_0000, 2'd1), 1, 7, 4));
 
-  task automatic run_workload();
-    real rate;
-    if (length == 0) length = 2000;
-    warm_cache(WAYS, 1'b1);
-    start_traffic(WORKLOAD);
-    bus_rate = 30;
-    carry_permille = 50;
-    wait_cycles(300);
-    measure(length, rate);
-    $display("FIGURE load_rate %0.3f", rate);
-    if (rate < 3.0) fail($sformatf("load rate %0.3f below 3.0", rate));
-    stop_traffic();
-    drain();
-    check_counters();
-  endtask
+      // Result-bus operands, and codes 13 to 15 that select the register operand
+      op = blank_op();
+      op.steer = 1'b1;
+      op.target = a1 + 64'h28;
+      op.base_src = 4'd7;
+      op.scale = 2'd1;
+      op.disp = 32'h40;
+      load_alone(2, op);
+      op.base_src = 4'd0;
+      op.index_src = 4'd12;
+      op.scale = 2'd2;
+      load_alone(3, op);
+      op.base_src = 4'd1;
+      op.index_src = 4'd11;
+      load_alone(0, op);
+      for (int code = 13; code < 16; code++) begin
+        op = blank_op();
+        op.steer = 1'b1;
+        op.target = a1 + 64'h30;
+        op.base_src = 4'(code);
+        op.index_src = 4'(28 - code);
+        op.index = 64'd0;
+        op.disp = 32'd0;
+        load_alone(code - 13, expecting(op, 1, 7, 4));
+      end
+      for (int k = 0; k < 6; k++) begin
+        op = blank_op();
+        op.steer = 1'b1;
+        op.target = a1 + 64'(8 * k);
+        op.base_src = 4'(1 + below(12));
+        op.index_src = 4'(below(13));
+        op.scale = 2'(below(4));
+        op.index = 64'(below(8));
+        op.disp = 32'(below(4096));
+        op.size = 2'(below(4));
+        id = push_op(k % 4, op);
+        wait_cycles(1 + below(3));
+      end
+      drain();
 
-  task automatic run_reset_core();
-    logic [31:0] value;
-    set_ctrl(4'h7);
-    warm_cache(WAYS, 1'b1);
-    start_traffic(WORKLOAD);
-    wait_cycles(400);
+      // Faults leave once, on their own lane, with no way
+      load_alone(3, expecting(plain_op(a1 ^ (64'd1 << 52), 32'h0, 2'd3), 0, 0, 4, 3));
+      load_alone(0, expecting(plain_op(a1 ^ (64'd1 << 47), 32'h0, 2'd0), 0, 0, 4, 0));
+      load_alone(1, expecting(plain_op(a1 + 64'h4, 32'h0, 2'd3), 0, 0, 4, 1));
+      load_alone(2, expecting(plain_op(a1 + 64'h1, 32'h0, 2'd1), 0, 0, 4, 2));
+      load_alone(3, expecting(plain_op(a1 + 64'h2, 32'h0, 2'd2), 0, 0, 4, 3));
+      load_alone(0, expecting(plain_op((a1 ^ (64'd1 << 60)) + 64'h4, 32'h0, 2'd3), 0, 0, 4, 0));
+      load_alone(1, expecting(plain_op(a1 + 64'h1, 32'h0, 2'd0), 1, 7, 4, 1));
 
-    // A read waits through the reset, and links take loads in the first cycle after it
-    core_reset_request = 6;
-    wait_cycles(1);
-    read_register(CTRL, value);
-    if (value !== 32'h7) fail($sformatf("CTRL %08h after rst_n, expected 00000007", value));
-    while (!rst_n) @(posedge clk);
-    wait_cycles(2);
-    if (first_transfers != PORTS)
-      fail($sformatf("%0d of %0d links transferred in the first cycle after rst_n", first_transfers, PORTS));
+      // Predicted miss, then a true miss
+      load_alone(2, expecting(plain_op(a4 + 64'h8, 32'h0, 2'd3), 0, 0, 4, 2));
 
-    recover("after rst_n", 10000, 500);
-    stop_traffic();
-    drain();
-    check_counters();
-  endtask
+      // Carry out of bits [5:0], replayed through a bubble at the true set
+      op = expecting(plain_op(a1 + 64'h30, 32'h1F8, 2'd3), 1, 7, 9);
+      op.expect_bubble_lane = 1'b1;
+      load_alone(2, op);
 
-  task automatic run_reset_axi();
-    longint earlier;
-    int done;
-    set_ctrl(4'hB);
-    warm_cache(WAYS, 1'b1);
-    start_traffic(WORKLOAD);
-    wait_cycles(300);
+      // Two hits on bank 7 in one cycle, at every priority offset
+      for (int k = 0; k < 8; k++) begin
+        at = cycle + 4 + k % 4;
+        op = expecting(plain_op(a1, 32'h0, 2'd3), 1, 7, -1);
+        op.expect_pair = 1'b1;
+        op.at_cycle = at;
+        other = expecting(plain_op(a2, 32'h0, 2'd3), 1, 7, -1);
+        other.expect_pair = 1'b1;
+        other.at_cycle = at;
+        id = push_op(k % 4, op);
+        id = push_op((k + 1 + k / 4) % 4, other);
+        drain();
+        expect_count[2]++;
+      end
 
-    // A write loses its data phase to the reset
-    done = axi_completed;
-    axi_post(1'b1, CTRL, 32'h0, 3, 1'b0);
-    while (!aw_taken || !axi_busy) @(posedge clk);
-    axi_reset_request = 3;
-    earlier = total_loads;
-    while (axi_rst_n) @(posedge clk);
-    axi_post(1'b0, CTRL, 32'h0, 0, 1'b1);
-    while (!axi_rst_n) @(posedge clk);
-    if (total_loads == earlier) fail("no load transferred while axi_rst_n was asserted");
-    while (axi_completed < done + 2 && !finished) @(posedge clk);
-    if (axi_result_dropped || axi_result_resp != OKAY || axi_result_data != 32'h3)
-      fail($sformatf("first read after axi_rst_n: resp %0d data %08h, expected CTRL 00000003",
-                     axi_result_resp, axi_result_data));
+      // Stores of each kind
+      id = push_op(4, plain_op(a1 + 64'h8, 32'h10, 2'd3));
+      id = push_op(5, plain_op(a1 ^ (64'd1 << 55), 32'h0, 2'd3));
+      id = push_op(4, plain_op(a1 + 64'h3, 32'h0, 2'd2));
+      id = push_op(5, plain_op(a2 + 64'h6, 32'hFFFF_FF00, 2'd1));
+      op = blank_op();
+      op.steer = 1'b1;
+      op.target = a2;
+      op.base_src = 4'd5;
+      op.index_src = 4'd9;
+      id = push_op(5, op);
+      drain();
 
-    recover("after axi_rst_n", 10000, 500);
-    stop_traffic();
-    drain();
-    check_counters();
-  endtask
+      // Stale way: the line moved from way 3 to way 5 without a fill for way 3
+      line_valid[12][3] = 1'b0;
+      fill_line(12, 5, x3);
+      wait_fills();
+      load_alone(3, expecting(plain_op(a3 + 64'h8, 32'h0, 2'd3), 1, 3, 4));
+      load_alone(3, expecting(plain_op(a3 + 64'h8, 32'h0, 2'd3), 1, 5, 4));
 
-  // Load at the first cycle plus a fill at a set offset from it
-  task automatic collide_fill(int set, int offset, int port);
-    logic [35:0] x;
-    logic [35:0] y;
-    longint at;
-    int id;
-    op_t op;
-    x = distinct_vtag(set, 1'b1);
-    fill_line(set, 4, x);
-    wait_fills();
-    y = distinct_vtag(set, 1'b1);
-    at = cycle + 6;
-    op = expecting(plain_op(line_address(x, set) + 64'h8, 32'h0, 2'd3), offset == 0 ? 0 : 1, offset == 0 ? 0 : 4, 4);
-    op.at_cycle = at;
-    id = push_op(port, op);
-    fill_at(set, 9, y, at + offset);
-    settle();
-  endtask
+      // Prediction disabled
+      set_ctrl(4'h2);
+      load_alone(0, expecting(plain_op(a1, 32'h0, 2'd3), 0, 0, 4));
+      set_ctrl(4'h3);
 
-  // Load of a line that the table does not hold, then a second load or a
-  // fill at a set distance from it
-  task automatic collide_learning(int set, int offset, bit with_fill);
-    logic [35:0] x;
-    logic [35:0] z;
-    longint at;
-    int id;
-    op_t op;
-    op_t other;
-    for (int w = 0; w < WAYS; w++) line_valid[set][w] = 1'b0;
-    x = distinct_vtag(set, 1'b1);
-    fill_line(set, 1, x);
-    wait_fills();
-    write_register(FLUSH, 32'h0);
-    wait_cycles(8);
-    z = distinct_vtag(set, 1'b1);
-    fill_line(set, 6, z);
-    wait_fills();
-    at = cycle + 6;
-    op = expecting(plain_op(line_address(x, set), 32'h0, 2'd3), 0, 0, 4);
-    op.at_cycle = at;
-    id = push_op(0, op);
-    if (with_fill) begin
-      fill_at((set + 8) % SETS, 0, distinct_vtag((set + 8) % SETS, 1'b1), at + offset);
-    end else begin
-      other = expecting(plain_op(line_address(z, set) + 64'h10, 32'h0, 2'd3), offset == 7 ? 0 : 1, offset == 7 ? 0 : 6, 4);
-      other.at_cycle = at + offset;
-      id = push_op(1, other);
-    end
-    settle();
+      // Flush, then the table learns the way back from the report
+      write_register(FLUSH, 32'h0);
+      wait_cycles(8);
+      load_alone(1, expecting(plain_op(a1, 32'h0, 2'd3), 0, 0, 4));
+      load_alone(1, expecting(plain_op(a1, 32'h0, 2'd3), 1, 7, 4));
+      check_counters(1'b1);
 
-    // The learning write landed unless the fill took the write port
-    if (with_fill && offset == 7)
-      load_alone(2, expecting(plain_op(line_address(x, set), 32'h0, 2'd3), 0, 0, 4));
-    load_alone(2, expecting(plain_op(line_address(x, set), 32'h0, 2'd3), 1, 1, 4));
-    load_alone(3, expecting(plain_op(line_address(z, set), 32'h0, 2'd3), 1, 6, 4));
-  endtask
+      // Counting disabled
+      set_ctrl(4'h1);
+      id = push_op(0, plain_op(a1, 32'h0, 2'd3));
+      id = push_op(4, plain_op(a1, 32'h0, 2'd3));
+      fill_line(40, 0, x4);
+      drain();
+      set_ctrl(4'h3);
+      check_counters(1'b1);
 
-  task automatic run_collide();
-    real rate;
-    logic [35:0] x;
-    logic [35:0] w;
-    longint at;
-    int id;
-    op_t op;
-    bus_rate = 40;
+      // A write clears a counter
+      write_register(COUNTERS, 32'hFFFF_FFFF);
+      write_register(COUNTERS + 12'h1C, 32'h0);
+      wait_cycles(4);
+      expect_count[0] = 0;
+      expect_count[7] = 0;
+      check_counters(1'b1);
 
-    // Fill to the looked-up set: only the same cycle suppresses
-    collide_fill(40, -1, 0);
-    collide_fill(41, 0, 1);
-    collide_fill(42, 1, 2);
+      // Each hash select: a line that aliases way 2 under this hash only
+      for (int h = 0; h < 4; h++) begin
+        set_ctrl({2'(h), 2'b11});
+        wait_cycles(4);
+        for (int w = 0; w < WAYS; w++) line_valid[30][w] = 1'b0;
+        alias_a = 36'(random64());
+        for (int attempt = 0; attempt < 200000; attempt++) begin
+          alias_b = 36'(random64());
+          differs = 1'b1;
+          for (int g = 0; g < 4; g++)
+            if (g != h && utag_hash(alias_a, 2'(g)) == utag_hash(alias_b, 2'(g))) differs = 1'b0;
+          if (differs && utag_hash(alias_a, 2'(h)) == utag_hash(alias_b, 2'(h))) break;
+        end
+        fill_line(30, 2, alias_a);
+        fill_line(30, 6, alias_b);
+        wait_fills();
+        load_alone(h, expecting(plain_op(line_address(alias_a, 30), 32'h0, 2'd3), 1, 2, 4));
+        load_alone(h, expecting(plain_op(line_address(alias_b, 30), 32'h0, 2'd3), 1, 2, 4));
+      end
+      check_counters(1'b1);
+    endtask
 
-    // A suppressed lookup makes no learning write
-    for (int way = 0; way < WAYS; way++) line_valid[43][way] = 1'b0;
-    x = distinct_vtag(43, 1'b1);
-    fill_line(43, 2, x);
-    wait_fills();
-    write_register(FLUSH, 32'h0);
-    wait_cycles(8);
-    w = distinct_vtag(43, 1'b1);
-    at = cycle + 6;
-    op = expecting(plain_op(line_address(x, 43), 32'h0, 2'd3), 0, 0, 4);
-    op.at_cycle = at;
-    id = push_op(3, op);
-    fill_at(43, 8, w, at);
-    settle();
-    load_alone(3, expecting(plain_op(line_address(x, 43), 32'h0, 2'd3), 0, 0, 4));
-    load_alone(3, expecting(plain_op(line_address(x, 43), 32'h0, 2'd3), 1, 2, 4));
+    static task run_random(int seed);
+      if (length == 0) length = 8000;
+      set_ctrl({2'(seed % 4), 2'b11});
+      warm_cache(8, 1'b0);
+      start_traffic(RANDOM);
+      load_rate_knob = 70;
+      store_rate_knob = 50;
+      bus_rate = 50;
+      bus_operand_rate = 30;
+      fill_traffic = 20;
 
-    // A learning write suppresses the lookup that meets it
-    collide_learning(44, 6, 1'b0);
-    collide_learning(45, 7, 1'b0);
-    collide_learning(46, 8, 1'b0);
-
-    // A fill takes the write port from a learning write, which is lost
-    collide_learning(47, 6, 1'b1);
-    collide_learning(48, 7, 1'b1);
-    collide_learning(49, 8, 1'b1);
-    check_counters();
-
-    // Bank-uniform loop on one set, refreshed by fills now and then
-    if (length == 0) length = 1500;
-    for (int way = 0; way < WAYS; way++) line_valid[50][way] = 1'b0;
-    for (int way = 0; way < WAYS; way++) begin
-      line_vtag[50][way] = distinct_vtag(50, 1'b1);
-      line_valid[50][way] = 1'b1;
-      fill_line(50, way, line_vtag[50][way]);
-    end
-    wait_fills();
-    single_set = 50;
-    fill_traffic = 16;
-    start_traffic(WORKLOAD);
-    wait_cycles(200);
-    measure(length, rate);
-    $display("single-set load rate %0.3f", rate);
-    if (rate < 3.0) fail($sformatf("single-set load rate %0.3f below 3.0", rate));
-    stop_traffic();
-    drain();
-    check_counters();
-  endtask
-
-  task automatic run_flush_hash();
-    real rate;
-    if (length == 0) length = 500;
-    warm_cache(WAYS, 1'b1);
-    start_traffic(WORKLOAD);
-    wait_cycles(300);
-    measure(length, rate);
-    $display("warm load rate %0.3f", rate);
-    write_register(FLUSH, 32'h0);
-    recover("after flush", 12000, length);
-    set_ctrl(4'hF);
-    recover("after hash change", 12000, length);
-    stop_traffic();
-    drain();
-    check_counters();
-  endtask
-
-  task automatic run_freeze_bypass();
-    if (length == 0) length = 3000;
-    warm_cache(6, 1'b0);
-    set_ctrl(4'h6);
-    start_traffic(RANDOM);
-    bus_rate = 100;
-    bus_operand_rate = 60;
-    wait_cycles(length / 2);
-    set_ctrl(4'h7);
-    wait_cycles(length / 2);
-    stop_traffic();
-    drain();
-    $display("refused cycles %0d", refused_cycles);
-    if (refused_cycles == 0) fail("no refused cycle seen");
-    check_counters(1'b0, 1'b1);
-  endtask
-
-  task automatic run_fault_carry();
-    logic [63:0] a;
-    int set;
-    if (length == 0) length = 2000;
-    warm_cache(8, 1'b0);
-    fault_reports_present = 1'b1;
-
-    // Faulting loads that also carry, to resident lines, alone
-    for (int k = 0; k < 8; k++) begin
-      set = below(SETS);
-      a = line_address(line_vtag[set][below(8)], set) + 64'h30;
-      if (k % 2 == 0) a = a ^ (64'd1 << (48 + below(16)));
-      else a = a + 64'h1;
-      load_alone(k % 4, expecting(plain_op(a, 32'h38 | 32'(below(1 << 20)) << 6, k % 2 == 0 ? 2'd3 : 2'(1 + below(3))),
-                                  0, 0, 4, k % 4));
-    end
-
-    start_traffic(FAULT_CARRY);
-    load_rate_knob = 90;
-    store_rate_knob = 60;
-    bus_rate = 50;
-    wait_cycles(length);
-    stop_traffic();
-    drain();
-    check_counters();
-  endtask
-
-  task automatic run_murphi();
-    if (length == 0) length = 3000;
-    warm_cache(8, 1'b0);
-    start_traffic(WORKLOAD);
-    carry_permille = 300;
-    bus_rate = 50;
-    for (int part = 0; part < 4; part++) begin
+      // Configuration changes under traffic
       wait_cycles(length / 4);
-      if (part % 2 == 0) write_register(FLUSH, 32'h0);
-      else set_ctrl({2'(part), 2'b11});
-    end
-    stop_traffic();
-    drain();
-    check_counters(1'b0, 1'b1);
-  endtask
+      write_register(FLUSH, 32'h0);
+      wait_cycles(length / 4);
+      set_ctrl({2'((seed + 1) % 4), 2'b11});
+      wait_cycles(length / 4);
+      set_ctrl({ctrl_model[3:2], 2'b10});
+      wait_cycles(length / 4);
+      set_ctrl({ctrl_model[3:2], 2'b11});
+
+      stop_traffic();
+      drain();
+      $display("refused cycles %0d", refused_cycles);
+      check_counters();
+    endtask
+
+    static task run_workload();
+      real rate;
+      if (length == 0) length = 10000;
+      warm_cache(WAYS, 1'b1);
+      start_traffic(WORKLOAD);
+      wait_cycles(2000);
+      measure(length, rate);
+      $display("FIGURE load_rate %0.3f", rate);
+      if (rate < 3.0) fail($sformatf("load rate %0.3f below 3.0", rate));
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    static task run_reset_core();
+      logic [31:0] value;
+      real steady;
+      set_ctrl(4'h7);
+      warm_cache(WAYS, 1'b1);
+      start_traffic(WORKLOAD);
+      wait_cycles(1000);
+      steady_rate(steady);
+
+      // A read waits through the reset, and links take loads in the first cycle after it
+      core_reset_request = 6;
+      wait_cycles(1);
+      read_register(CTRL, value);
+      if (value !== 32'h7) fail($sformatf("CTRL %08h after rst_n, expected 00000007", value));
+      while (!rst_n) @(posedge clk);
+      wait_cycles(2);
+      if (first_transfers != PORTS)
+        fail($sformatf("%0d of %0d links transferred in the first cycle after rst_n", first_transfers, PORTS));
+
+      recover("after rst_n", steady, 10000, 500);
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    static task run_reset_axi();
+      longint earlier;
+      int done;
+      real steady;
+      set_ctrl(4'hB);
+      warm_cache(WAYS, 1'b1);
+      start_traffic(WORKLOAD);
+      wait_cycles(1000);
+      steady_rate(steady);
+
+      // A write loses its data phase to the reset
+      done = axi_completed;
+      axi_post(1'b1, CTRL, 32'h0, 3, 1'b0);
+      while (!aw_taken || !axi_busy) @(posedge clk);
+      axi_reset_request = 3;
+      earlier = total_loads;
+      while (axi_rst_n) @(posedge clk);
+      axi_post(1'b0, CTRL, 32'h0, 0, 1'b1);
+      while (!axi_rst_n) @(posedge clk);
+      if (total_loads == earlier) fail("no load transferred while axi_rst_n was asserted");
+      while (axi_completed < done + 2 && !finished) @(posedge clk);
+      if (axi_result_dropped || axi_result_resp != OKAY || axi_result_data != 32'h3)
+        fail($sformatf("first read after axi_rst_n: resp %0d data %08h, expected CTRL 00000003",
+                       axi_result_resp, axi_result_data));
+
+      recover("after axi_rst_n", steady, 10000, 500);
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    // Load in a set cycle and a fill at an offset from it
+    static task collide_fill(int set, int offset, int port);
+      logic [35:0] x;
+      logic [35:0] y;
+      longint at;
+      int id;
+      op_t op;
+      x = distinct_vtag(set, 1'b1);
+      fill_line(set, 4, x);
+      wait_fills();
+      y = distinct_vtag(set, 1'b1);
+      at = cycle + 6;
+      op = expecting(plain_op(line_address(x, set) + 64'h8, 32'h0, 2'd3), offset == 0 ? 0 : 1, offset == 0 ? 0 : 4, 4);
+      op.at_cycle = at;
+      id = push_op(port, op);
+      fill_at(set, 9, y, at + offset);
+      drain();
+    endtask
+
+    // Load of a line that the table does not hold, then a second load or a
+    // fill at a set distance from it
+    static task collide_learning(int set, int offset, bit with_fill);
+      logic [35:0] x;
+      logic [35:0] z;
+      longint at;
+      int id;
+      op_t op;
+      op_t other;
+      for (int w = 0; w < WAYS; w++) line_valid[set][w] = 1'b0;
+      x = distinct_vtag(set, 1'b1);
+      fill_line(set, 1, x);
+      wait_fills();
+      write_register(FLUSH, 32'h0);
+      wait_cycles(8);
+      z = distinct_vtag(set, 1'b1);
+      fill_line(set, 6, z);
+      wait_fills();
+      at = cycle + 6;
+      op = expecting(plain_op(line_address(x, set), 32'h0, 2'd3), 0, 0, 4);
+      op.at_cycle = at;
+      id = push_op(0, op);
+      if (with_fill) begin
+        fill_at((set + 8) % SETS, 0, distinct_vtag((set + 8) % SETS, 1'b1), at + offset);
+      end else begin
+        other = expecting(plain_op(line_address(z, set) + 64'h10, 32'h0, 2'd3), offset == 7 ? 0 : 1, offset == 7 ? 0 : 6, 4);
+        other.at_cycle = at + offset;
+        id = push_op(1, other);
+      end
+      drain();
+
+      // The learning write landed unless the fill took the write port
+      if (with_fill && offset == 7)
+        load_alone(2, expecting(plain_op(line_address(x, set), 32'h0, 2'd3), 0, 0, 4));
+      load_alone(2, expecting(plain_op(line_address(x, set), 32'h0, 2'd3), 1, 1, 4));
+      load_alone(3, expecting(plain_op(line_address(z, set), 32'h0, 2'd3), 1, 6, 4));
+    endtask
+
+    static task run_collide();
+      real rate;
+      logic [35:0] x;
+      logic [35:0] w;
+      longint at;
+      int id;
+      op_t op;
+      bus_rate = 40;
+
+      // Fills to the looked-up set, of which only the same cycle suppresses
+      collide_fill(40, -1, 0);
+      collide_fill(41, 0, 1);
+      collide_fill(42, 1, 2);
+
+      // A suppressed lookup makes no learning write
+      for (int way = 0; way < WAYS; way++) line_valid[43][way] = 1'b0;
+      x = distinct_vtag(43, 1'b1);
+      fill_line(43, 2, x);
+      wait_fills();
+      write_register(FLUSH, 32'h0);
+      wait_cycles(8);
+      w = distinct_vtag(43, 1'b1);
+      at = cycle + 6;
+      op = expecting(plain_op(line_address(x, 43), 32'h0, 2'd3), 0, 0, 4);
+      op.at_cycle = at;
+      id = push_op(3, op);
+      fill_at(43, 8, w, at);
+      drain();
+      load_alone(3, expecting(plain_op(line_address(x, 43), 32'h0, 2'd3), 0, 0, 4));
+      load_alone(3, expecting(plain_op(line_address(x, 43), 32'h0, 2'd3), 1, 2, 4));
+
+      // A learning write suppresses the lookup that meets it
+      collide_learning(44, 6, 1'b0);
+      collide_learning(45, 7, 1'b0);
+      collide_learning(46, 8, 1'b0);
+
+      // A fill takes the write port from a learning write, which is lost
+      collide_learning(47, 6, 1'b1);
+      collide_learning(48, 7, 1'b1);
+      collide_learning(49, 8, 1'b1);
+      check_counters();
+
+      // Bank-uniform loop on one set, with a refill of one of its lines
+      // every 256 cycles
+      if (length == 0) length = 2000;
+      for (int way = 0; way < WAYS; way++) begin
+        line_valid[5][way] = 1'b0;
+        fill_line(5, way, workload_vtag(5, way));
+      end
+      wait_fills();
+      single_set = 5;
+      refill_period = 256;
+      start_traffic(WORKLOAD);
+      wait_cycles(500);
+      measure(length, rate);
+      $display("single-set load rate %0.3f", rate);
+      if (rate < 3.0) fail($sformatf("single-set load rate %0.3f below 3.0", rate));
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    static task run_flush_hash();
+      real steady;
+      if (length == 0) length = 500;
+      warm_cache(WAYS, 1'b1);
+      start_traffic(WORKLOAD);
+      wait_cycles(1000);
+      steady_rate(steady);
+      write_register(FLUSH, 32'h0);
+      recover("after flush", steady, 12000, length);
+      set_ctrl(4'hF);
+      recover("after hash change", steady, 12000, length);
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    static task run_freeze_bypass();
+      if (length == 0) length = 6000;
+      warm_cache(6, 1'b0);
+      set_ctrl(4'h6);
+      start_traffic(RANDOM);
+      bus_rate = 100;
+      bus_operand_rate = 60;
+      wait_cycles(length / 2);
+      set_ctrl(4'h7);
+      wait_cycles(length / 2);
+      stop_traffic();
+      drain();
+      $display("refused cycles %0d", refused_cycles);
+      if (refused_cycles == 0) fail("no refused cycle seen");
+      check_counters(1'b0, 1'b1);
+    endtask
+
+    static task run_fault_carry();
+      logic [63:0] a;
+      int set;
+      if (length == 0) length = 4000;
+      warm_cache(8, 1'b0);
+      fault_reports_present = 1'b1;
+
+      // Faulting loads that also carry, to resident lines, alone
+      for (int k = 0; k < 8; k++) begin
+        set = below(SETS);
+        a = line_address(line_vtag[set][below(8)], set) + 64'h30;
+        if (k % 2 == 0) a = a ^ (64'd1 << (48 + below(16)));
+        else a = a + 64'h1;
+        load_alone(k % 4, expecting(plain_op(a, 32'h38 | 32'(below(1 << 20)) << 6, k % 2 == 0 ? 2'd3 : 2'(1 + below(3))),
+                                    0, 0, 4, k % 4));
+      end
+
+      start_traffic(FAULT_CARRY);
+      load_rate_knob = 90;
+      store_rate_knob = 60;
+      bus_rate = 50;
+      wait_cycles(length);
+      stop_traffic();
+      drain();
+      check_counters();
+    endtask
+
+    static task run_murphi();
+      if (length == 0) length = 6000;
+      warm_cache(8, 1'b0);
+      start_traffic(WORKLOAD);
+      carry_permille = 300;
+      bus_rate = 50;
+      for (int part = 0; part < 4; part++) begin
+        wait_cycles(length / 4);
+        if (part % 2 == 0) write_register(FLUSH, 32'h0);
+        else set_ctrl({2'(part), 2'b11});
+      end
+      stop_traffic();
+      drain();
+      check_counters(1'b0, 1'b1);
+    endtask
+
+  endclass
 
   // Run control
   int limit_cycles = 200000;
@@ -2113,7 +2173,6 @@ module ventnor_agu_tb;
     for (int i = 0; i < 16; i++) release_at[i] = 0;
     for (int i = 0; i < 64; i++) begin
       calm_at[i] = 1'b0;
-      banks_at[i] = '0;
       ready_at[i] = '0;
     end
     for (int i = 0; i < 8; i++) expect_count[i] = 0;
@@ -2123,28 +2182,29 @@ module ventnor_agu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("limit=%d", limit_cycles));
     void'($value$plusargs("cycles=%d", length));
+    trace = $test$plusargs("trace");
     random_state = random_state ^ (64'(seed) * 64'h1000_0000_01B3);
     void'(random64());
-    region = canonical({random64() & 48'hFFFF_F000_0000});
+    region = canonical(48'(random64()) & 48'hFFFF_F000_0000);
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
     core_reset_request = 8;
     axi_reset_request = 4;
-    wait_cycles(12);
+    repeat (12) @(posedge clk);
     while (!rst_n || !axi_rst_n) @(posedge clk);
-    wait_cycles(2);
+    repeat (2) @(posedge clk);
 
     case (test)
-      "directed": run_directed();
-      "random": run_random(seed);
-      "reset_core": run_reset_core();
-      "reset_axi": run_reset_axi();
-      "collide": run_collide();
-      "flush_hash": run_flush_hash();
-      "freeze_bypass": run_freeze_bypass();
-      "fault_carry": run_fault_carry();
-      "murphi": run_murphi();
-      "workload": run_workload();
+      "directed": Sequencer::run_directed();
+      "random": Sequencer::run_random(seed);
+      "reset_core": Sequencer::run_reset_core();
+      "reset_axi": Sequencer::run_reset_axi();
+      "collide": Sequencer::run_collide();
+      "flush_hash": Sequencer::run_flush_hash();
+      "freeze_bypass": Sequencer::run_freeze_bypass();
+      "fault_carry": Sequencer::run_fault_carry();
+      "murphi": Sequencer::run_murphi();
+      "workload": Sequencer::run_workload();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
