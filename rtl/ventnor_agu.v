@@ -1,7 +1,7 @@
 // Ventnor-AGU: address generation for four loads and two stores a cycle, with way and bank
 // prediction from micro-tags, bank arbitration and a replay queue.
 module ventnor_agu #(
-  parameter RQ_DEPTH = 32
+  parameter RQ_DEPTH = 16
 ) (
   input  wire         clk,
   input  wire         axi_clk,
