@@ -5,8 +5,16 @@ Ventnor-AGU design review
 The plan was reviewed before any design work by engineers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The first table keeps those findings. A second review of the revised
-replay pipeline found the cases in the second table. No run has been made yet,
-so every result is planned.
+replay pipeline found the cases in the second table, and the third table keeps
+the design faults that verification found later.
+
+The Result column names the run that covers each finding. The testbench runs
+are the eleven ``test=`` runs of ``tb/ventnor_agu_tb.sv``, and all of them pass
+at ``RQ_DEPTH`` 16 on commit 6127fec. The protocol models are run by
+``model/murphi/run.sh``, the reference model by ``python3 model/load_rate.py``
+and the load-rate test by ``tests/load_rate/run.sh``. No timing or layout run is
+recorded in runs/ yet, so every finding that such a run covers is still
+planned.
 
 First review
 ============
@@ -49,7 +57,7 @@ First review
        selected operands. Result capture is never frozen, since nothing reads
        it later.
      - ``test=freeze_bypass``
-     - planned
+     - ``test=freeze_bypass`` passes
    * - R4
      - high
      - ``ready`` was still high in the first frozen cycle, and a transfer at
@@ -57,7 +65,8 @@ First review
      - One-entry skid register on each link.
      - ``test=random``, ``test=freeze_bypass``,
        ``model/murphi/replay_pipeline.m``
-     - planned
+     - ``test=random`` (seeds 1 and 2) and ``test=freeze_bypass`` pass. The
+       pipeline model passes (5.2 million states).
    * - R5
      - high
      - At depth 16 the reserve for unverified loads left too little room, and
@@ -66,7 +75,8 @@ First review
      - Verify places and a way-miss FIFO hold loads awaiting reports. The queue
        counts only its own entries.
      - ``model/load_rate.py``, ``tests/load_rate/run.sh``, ``test=workload``
-     - planned
+     - Model 3.462 loads a cycle at 16, 32 and 48 with no frozen cycles.
+       ``run.sh`` 3.460 at 16 and 48. ``test=workload`` 3.460.
    * - R6
      - high
      - After a flush, hash change or reset on a warm cache, with the pipelines
@@ -77,7 +87,8 @@ First review
        the head.
      - ``model/murphi/replay_pipeline.m``, ``replay_messages.m``,
        ``test=flush_hash``, ``test=reset_core``
-     - planned
+     - Both models pass (5.2 and 4.1 million states). ``test=flush_hash``
+       and ``test=reset_core`` pass.
    * - R7
      - high
      - A carry mispredict took two trips through the single re-entry slot,
@@ -86,7 +97,8 @@ First review
        carry mispredict costs one trip. The workload states its rate and the
        model gives the rate where 3.0 stops holding.
      - ``model/load_rate.py``, ``test=workload``
-     - planned
+     - Model holds 3.0 up to a carry fraction of 5.0% at 16 and 5.4% at 48.
+       ``test=workload`` passes at 2%.
    * - R8
      - high
      - A faulting load that was also a carry mispredict, or whose report said
@@ -94,14 +106,15 @@ First review
      - A fault load skips the carry check and arbitration, leaves once with its
        flags and is never replayed. Its report is ignored.
      - ``test=fault_carry``
-     - planned
+     - ``test=fault_carry`` passes
    * - R9
      - medium
      - With the valid bits cleared and no refills, resident lines were never
        predicted again.
      - Learning writes from way-miss reports, as for R6.
      - ``test=flush_hash``, load rate measured after the flush
-     - planned
+     - ``test=flush_hash`` passes. Model back within 5% 1,900 cycles after
+       a flush.
    * - R10
      - medium
      - 1,100 north pins at one pin every four M5 tracks needed 211 um on a
@@ -130,14 +143,14 @@ Second review
        value it gets and changes ``src`` while ``ready`` is low. The capture is
        never frozen.
      - ``test=freeze_bypass``, ``test=random``
-     - planned
+     - Both bench runs pass
    * - S2
      - A replay copy already in stage B, A or R left again after the head had
        left on lane 0 during a freeze, so one load left twice.
      - The copy is cancelled at the edge at which the head leaves during a
        freeze.
      - ``model/murphi/replay_pipeline.m``, ``test=freeze_bypass``
-     - planned
+     - Pipeline model and ``test=freeze_bypass`` pass
    * - S3
      - An abstract with OBS on the reserved M7 tracks would stop the core from
        routing its load-result buses over the block.
@@ -150,7 +163,8 @@ Second review
        made another learning write, and one hot set kept colliding.
      - A suppressed lookup makes no learning write.
      - ``test=collide``, single-set figure of ``model/load_rate.py``
-     - planned
+     - ``test=collide`` passes. Model set-5 loop 3.44 loads a cycle, 3.09
+       without the rule.
    * - S5
      - With replays re-entering only at stage B, the oldest entry could not
        lose arbitration on consecutive cycles, so the starvation ECO's counter
@@ -159,11 +173,47 @@ Second review
        priority, so it can lose on consecutive cycles and the ECO's mask can
        free a lane for it.
      - ``test=directed``, ``test=collide``
-     - planned
+     - Both bench runs pass. The counter itself comes with the ECO.
    * - S6
      - Thirteen verify places froze the pipeline at full rate, because
        registered reports keep up to 16 loads waiting.
      - ``VB_DEPTH`` is 21 counted places: 16 awaiting, 4 for the next
        departures and 1 for the head.
      - ``model/load_rate.py``, ``tests/load_rate/run.sh``, ``test=workload``
-     - planned
+     - Model shows no frozen cycle at 16, 32 or 48. ``run.sh`` and
+       ``test=workload`` 3.460.
+
+Found in verification
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in this design
+     - Test or run
+     - Result
+   * - V1
+     - high
+     - With bubbles taken only for a way-unknown head, the reference model gave
+       21% frozen cycles and 3.1 loads a cycle on the load-rate workload. A
+       way-known head could leave only on the lane of a bank loser or a carry
+       mispredict, and there were too few of those to drain the queue.
+     - A bubble is scheduled in every running cycle in which the queue holds
+       more entries than there are bubbles pending. A slot with no copy reaches
+       stage R as a free lane for the head.
+     - ``model/load_rate.py``, ``tests/load_rate/run.sh``, ``test=workload``
+     - Model 3.462 with no frozen cycles. Bench 3.460.
+   * - V2
+     - high
+     - With bubbles in consecutive cycles, the head copy was offered to the
+       port named by the bubble pointer, which had already moved on. No port
+       took the copy, and 28 loads were left in the queue after traffic
+       ended.
+     - The copy is offered to every port and only the port whose bubble it is
+       takes it. The pointer advances with each bubble scheduled.
+     - Drain check at the end of every testbench run
+     - All eleven bench runs pass

@@ -29,10 +29,12 @@ synchronized, ``rst_n`` to ``clk`` with a 500 ps budget and ``axi_rst_n`` to
 drops every load and store in flight, so the core must discard them. ``axi_rst_n``
 alone leaves traffic running and returns CTRL to its reset value.
 
-``rst_n`` must be asserted and released only in ``clk`` cycles that end at an
-``axi_clk`` rising edge. The AXI ready signals are registers on ``axi_clk``, so
-they follow ``rst_n`` only at those edges. A change in the other phase would
-leave the AXI port ready for one ``clk`` cycle while the counters are in reset.
+The reset controller must place both edges of ``rst_n`` on ``clk`` edges that
+are also ``axi_clk`` edges and hold it for at least two ``clk`` cycles, as
+Ventnor-AGU interface, Resets gives exactly. The AXI ready signals are registers
+on ``axi_clk``, so they follow ``rst_n`` only at those edges. A change in the
+other phase would leave the AXI port ready for one ``clk`` cycle while the
+counters are in reset.
 
 For a full reset we assert both, and we release ``axi_rst_n`` no later than
 ``rst_n`` so that the configuration is in place when traffic starts.
@@ -49,8 +51,10 @@ The scheduler has two duties on each link.
   ``iss_P_index`` with ``src`` 0.
 * A refused transfer is not lost. The scheduler keeps ``valid`` and the payload
   until the link transfers, or withdraws the operation itself. ``ready`` can fall
-  for a single cycle at any time on a load link, when the block takes a replay
-  bubble there, and for a cycle after each freeze on any link.
+  for a single cycle at any time on a load link, when the block schedules a
+  replay bubble there, and for a cycle after each freeze on any link. Bubbles
+  are frequent while replays are queued. On the load-rate workload the four
+  load links lose about one issue slot in two cycles between them.
 
 The queue tag comes back unchanged on ``dc_ldN_tag`` or ``sq_stS_tag``. A load
 can leave more than once, once per way miss, so the load queue must accept a

@@ -166,7 +166,9 @@ drop ``valid``. The block takes nothing from a cycle without a transfer.
 * ``rst_n`` was sampled low at the edge that starts the cycle.
 * The link's skid register is full. It fills on a transfer in a frozen cycle and
   empties at the end of the first running cycle after the freeze.
-* The link is a load link and a replay bubble was scheduled on it.
+* The link is a load link and a replay bubble is scheduled on it for this
+  cycle. When and where bubbles fall is given in Ventnor-AGU specification,
+  Head service.
 
 Operand sources
 ---------------
@@ -222,7 +224,13 @@ A load that loses arbitration or whose predicted set was wrong leaves later as a
 replay with the same addr, tag and size. How replays leave is described in
 Ventnor-AGU specification, Bank arbitration and replay. Every load that
 transferred leaves at least once unless a reset drops it, and a load leaves
-again only after a report of a way miss. A replay may leave on any lane and is reported on that lane.
+again only after a report of a way miss. A replay may leave on any lane and is
+reported on that lane. At the edge that ends a frozen cycle only the replay head
+can leave, on lane 0, so ``dc_ld1_valid`` to ``dc_ld3_valid`` are low in the
+cycle after every frozen cycle.
+
+While ``dc_ldN_valid`` is low, the other ``dc_ldN`` outputs hold the values of
+the lane's last departure. They are zero after reset.
 
 Verify reports
 ==============
@@ -251,7 +259,11 @@ Fills
 =====
 
 A fill presented in cycle *t* is registered at edge *t+1* and written at edge
-*t+2*, with the tag hashed by the hash select of cycle *t+1*. A lookup sees it
+*t+2*, with the tag hashed by the hash select of cycle *t+1*. A fill with
+``dc_fill_way`` 12 to 15 writes no tag and sets no valid bit, and neither does
+the learning write of a report with ``dc_vfyN_way`` 12 to 15. Such a write still
+takes the write port at its edge, so it suppresses the lookups of its set like
+any other. A lookup sees it
 when the lookup's read address is captured at edge *t+3* or later. Without a
 freeze, that is a first-pass load that transfers in cycle *t+1* or later, or a
 replay copy that enters stage B at edge *t+2* or later. A lookup of the same set
@@ -263,7 +275,12 @@ Store queue
 
 A store that transfers in cycle *t* leaves on ``sq_stS`` in cycle *t+4*, plus one
 cycle for every frozen cycle while it is in the pipeline. It leaves exactly once,
-with its fault flags, in transfer order.
+with its fault flags, in transfer order. The output registers load nothing at the
+edge that ends a frozen cycle, so ``sq_stS_valid`` is low in the cycle after
+every frozen cycle, and a store that is due then waits in its last stage.
+
+While ``sq_stS_valid`` is low, ``sq_stS_fault`` holds its last value and the
+other ``sq_stS`` outputs are undefined. ``sq_stS_fault`` is zero after reset.
 
 Registers
 =========
@@ -275,31 +292,68 @@ Address        Name      Access      Reset  Contents
 =============  ========  ==========  =====  ====================================
 0x000          CTRL      RW          0x3    [0] predict_enable, [1]
                                             count_enable, [3:2] hash_select.
-                                            Written when wstrb[0] is set.
-0x004          FLUSH     WO          -      A write of any data clears all valid
-                                            bits. Reads 0.
+                                            Bits [31:4] read as 0.
+0x004          FLUSH     WO          -      A write clears all valid bits.
+                                            Reads 0.
 0x100 + 4i     COUNT i   RO, write   0      Event counter i, 32 bits, wraps
                          clears
 =============  ========  ==========  =====  ====================================
 
-===  ==========================================================================
-i    Counts
-===  ==========================================================================
-0    Loads issued (load link transfers)
-1    Stores issued (store link transfers)
-2    Bank-conflict replays (stage-R losers written into the replay queue)
-3    Carry mispredicts (written into the replay queue)
-4    Way misses (reports acted on as present and way_miss)
-5    Frozen cycles
-6    Fills
-7    Predicted hits (departures with hit 1, replays included)
-===  ==========================================================================
+A CTRL write changes the register only when wstrb[0] is set, and otherwise
+returns OKAY and changes nothing. A write to FLUSH or to a counter acts whatever
+its data and wstrb. Every address other than 0x000, 0x004 and 0x100 to 0x11C, and
+every address with addr[1:0] not zero, gives SLVERR (2'b10), read data 0 and no
+effect. Every other access gives OKAY.
 
-Any other address, or an address with addr[1:0] not zero, gives SLVERR (2'b10),
-read data 0 and no effect. Every other access gives OKAY. AW and W may arrive in
-either order or together, and B follows once both have been taken. The slave
-takes one write and one read at a time. Counters count on ``clk`` while
-count_enable is set.
+===  ========================================================  ======================================
+i    Counts                                                    Cycle in which an event is taken
+===  ========================================================  ======================================
+0    Loads issued (load link transfers)                        The transfer cycle
+1    Stores issued (store link transfers)                      The transfer cycle
+2    Bank-conflict replays (stage-R losers written into the    The cycle after the loser's stage-R
+     replay queue)                                             cycle
+3    Carry mispredicts (written into the replay queue)         The cycle after the load's stage-R
+                                                               cycle
+4    Way misses (reports acted on as present and way_miss)     Two cycles after the report is on
+                                                               ``dc_vfyN``
+5    Frozen cycles                                             The cycle after the frozen cycle
+6    Fills (cycles with ``dc_fill_valid`` high)                The fill cycle
+7    Predicted hits (departures with hit 1, replays            The cycle in which the load is on
+     included)                                                 ``dc_ldN``
+===  ========================================================  ======================================
+
+A losing replay copy is not a bank-conflict replay, since it makes no new entry.
+
+Access timing
+-------------
+
+AW and W may arrive in either order or together. The write commits at the
+``axi_clk`` edge after both have been taken, and ``bvalid`` is high in the cycle
+that starts at that edge, so the slave takes at most one write every three
+``axi_clk`` cycles. A read samples its data at the edge that completes the AR
+handshake, and ``rvalid`` is high in the cycle that starts there. One write and
+one read may be outstanding together. A read whose AR handshake completes at the
+commit edge of a write returns the old value.
+
+A new CTRL value is used in the ``clk`` domain from the cycle that starts at the
+commit edge.
+
+Counter timing
+--------------
+
+An event taken in ``clk`` cycle *c* (see the table above) is counted when
+count_enable is set in cycle *c*, and it is in the counter from cycle *c+2*.
+
+* A read whose AR handshake completes at edge *R* returns the events taken up to
+  cycle *R-3*.
+* A clear whose write commits at edge *C* zeroes the counter at edge *C+1*. From
+  then on the counter holds exactly the events taken from cycle *C* on. The
+  events taken in cycle *C-1* are lost.
+
+For example, a clear that commits at edge 100 zeroes the counter at edge 101.
+Events taken in cycles up to 98 were counted before the clear, the events of
+cycle 99 are in neither count, and a read that completes at edge 104 returns the
+events of cycles 100 and 101.
 
 Resets
 ======
@@ -311,13 +365,17 @@ transfer made in the last cycle before that first low edge is dropped with the
 other loads and stores in flight. ``ready`` is high again in the first cycle
 after ``rst_n`` is sampled high, and a transfer in that cycle is taken.
 
+``rst_n`` must be held low for at least two ``clk`` cycles, and the first edge
+that samples it low and the first edge that samples it high must both be
+``axi_clk`` edges. The AXI port then accepts a transfer in the same cycle as the
+issue links, and never while the counters are in reset.
+
 The AXI ready signals are low in every ``axi_clk`` cycle that starts at an edge
-where ``rst_n`` or ``axi_rst_n`` was sampled low. ``axi_rst_n`` low also drops a
-transfer in progress, so ``bvalid`` and ``rvalid`` go low, and CTRL returns to
-0x3. ``rst_n`` alone does not drop a response that is already owed. The port
-accepts a transfer in the first ``axi_clk`` cycle after both resets are sampled
-high. ``rst_n`` must change only in ``clk`` cycles that end at an ``axi_clk``
-edge (see Ventnor-AGU integration notes, Resets).
+that sampled ``rst_n`` or ``axi_rst_n`` low, and high again in the first
+``axi_clk`` cycle that starts at an edge that sampled both high. ``axi_rst_n``
+low also drops a transfer in progress, so ``bvalid`` and ``rvalid`` go low, and
+CTRL returns to 0x3. A write whose commit edge samples ``axi_rst_n`` low has no
+effect. ``rst_n`` alone does not drop a response that is already owed.
 
 Requests that meet
 ==================
@@ -328,41 +386,41 @@ Case                                       Outcome
 Two lanes ask for one bank                 The lane earlier in the rotating order leaves. The
                                            other is written into the replay queue, losers in
                                            lane order, and leaves later with the same way.
-Replay head against new issue              A way-known head uses only a lane whose own load
-                                           does not leave, and has the lowest priority for its
-                                           bank. A way-unknown head holds one load link not
-                                           ready for a cycle. In a frozen cycle the head leaves
-                                           on lane 0 and no new load leaves.
+Replay head against new issue              Every bubble holds one load link not ready for a
+                                           cycle. A way-known head uses only a lane whose own
+                                           load does not leave, and has the lowest priority
+                                           for its bank. In a frozen cycle the head leaves on
+                                           lane 0 and no new load leaves.
 Fill or learning write against a lookup    A lookup whose read address is captured at the write
-of the same set                            edge gives hit 0 and makes no learning write. A
-                                           lookup of another set is not affected.
+of the same set                            edge reads the old valid bits, gives hit 0 and makes
+                                           no learning write. A lookup of another set is not
+                                           affected.
 Fill against a learning write              The fill is written. The learning write is dropped
                                            and not retried.
+Clear of all valid bits against a lookup   The lookup reads the old valid bits and is not
+at the same edge                           suppressed.
+Clear of all valid bits against a fill or  The clear wins, and the bit stays clear. The macro
+learning write at the same edge            row is still written.
+Set and clear of one valid bit at the      The set wins.
+same edge
 Report during a freeze                     Acted on as in any cycle. A way-missed load goes to
                                            the replay queue if there is room, else it waits
                                            in the way-miss FIFO.
 AXI access during either reset             Not accepted, since the ready signals are low. See
                                            Resets for a response already owed.
-Hash change or flush with loads in flight  Let E be the edge at which ``bvalid`` of the write
-                                           rises. The new hash is used from cycle E on, and
-                                           the valid bits clear at edge E+1, where the clear
-                                           wins over a fill or learning write at the same
-                                           edge. A load whose valid bits were read before the
-                                           clear keeps its prediction, which may be wrong,
-                                           and its report corrects it. No load is lost or
-                                           repeated.
-Counter clear against a count              The clear wins at its edge. Activity at the ports
-                                           more than four ``clk`` cycles before the first cycle
-                                           of ``bvalid`` is cleared, and activity from the
-                                           cycle after it is counted. The order is free in
-                                           between.
-Counter read against a count               The read includes activity at least five ``clk``
-                                           cycles before the first cycle of ``rvalid``. The
-                                           order is free for later activity.
+AXI read at the commit edge of a write     The read returns the old value.
+Hash change or flush with loads in flight  Let E be the commit edge of the write, at which
+                                           ``bvalid`` rises. The valid bits clear at the next
+                                           ``clk`` edge, E+1. A load whose
+                                           valid bits were read before the clear keeps its
+                                           prediction, which may be wrong, and its report
+                                           corrects it. No load is lost or repeated.
+Counter clear or read against a count      Exactly as in Registers, Counter timing. No order is
+                                           left free.
 Head copy in flight when a freeze starts   The copy holds in its stage. If the head leaves on
                                            lane 0 during the freeze, the copy is cancelled at
-                                           the same edge. Otherwise the copy goes on when the
-                                           freeze ends.
+                                           the same edge in whichever stage holds it.
+                                           Otherwise the copy goes on when the freeze ends.
 Two ports on one address                   Free. Loads and stores are independent, and the
                                            block keeps no order between ports.
 =========================================  ===================================================

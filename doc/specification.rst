@@ -59,8 +59,9 @@ Conventions, so a load that transfers in cycle *t* is in stage B in cycle *t+1*.
 Stage  Cycle    Work
 =====  =======  ==========================================================
 I      *t*      Operand select from the register read or a capture register
-B      *t+1*    Scale shift, three-input add, checks, predicted set to macros
-A      *t+2*    Macro read, hash, twelve tag compares, way encode, carry check
+B      *t+1*    Scale shift, three-input add, alignment check, predicted set
+A      *t+2*    Macro read, hash, tag compares, way encode, canonical and
+                carry checks
 R      *t+3*    Bank arbitration, output register or replay queue
 =====  =======  ==========================================================
 
@@ -70,6 +71,11 @@ cycles inside the five-cycle limit. We keep those two cycles in reserve and spen
 them only if a timing report needs them. Stores run stages I and B, then two
 plain delay stages, so ``sq_stS_valid`` is also high in cycle *t+4* and both
 queues see one latency.
+
+The canonical check compares VA[63:47], the last bits of the sum to settle. We
+register VA[63:48] at the end of stage B (16 flops per port) and make the
+compare in the next stage, to keep it off the end of the adder. The fault flags
+still reach stage R, or the store's last stage, in the same cycle.
 
 Operand select
 --------------
@@ -108,8 +114,9 @@ VA             0x0000_7F12_3456_7B50
 =============  ========================
 
 The table uses hash 0 (the reset value of CTRL) and holds tag 0x2BB with its
-valid bit set in set 45, way 7. Counting cycles from the first cycle after reset,
-the priority pointer is 13 mod 4 = 1 in cycle 13.
+valid bit set in set 45, way 7. The replay queue is empty, so no bubble holds
+the port. Counting cycles from the first cycle after reset, the priority pointer
+is 13 mod 4 = 1 in cycle 13.
 
 =====  =====  ===============================================================
 Cycle  Stage  What happens
@@ -117,13 +124,13 @@ Cycle  Stage  What happens
 10     I      Both sources are 0, so the register-read operands are taken.
               Edge 11 loads stage B.
 11     B      VA = 0x7F12_3456_7A00 + (0x2 << 3) + 0x140. Predicted set is
-              base[11:6] + disp[11:6] = 40 + 5 = 45. VA[63:47] are all zero
-              and VA[2:0] is zero, so there is no fault. Set 45 is captured
-              by both macros and the valid-bit read at edge 12.
+              base[11:6] + disp[11:6] = 40 + 5 = 45. VA[2:0] is zero, so
+              the load is aligned. Set 45 is captured by both macros and the
+              valid-bit read at edge 12.
 12     A      The hash of VA[47:12] = 0x7_F123_4567 is 0x2BB. Way 7 (macro 1,
               bits [19:10]) matches and is valid, so hit is 1 and way is 7.
-              VA[11:6] is 45, equal to the predicted set, so no carry
-              mispredict.
+              VA[63:47] are all zero, so the load is canonical. VA[11:6] is
+              45, equal to the predicted set, so no carry mispredict.
 13     R      The load asks for bank 7. The lane order is 1, 2, 3, 0, so
               lane 0 wins unless lane 1, 2 or 3 also asks for bank 7.
 14            ``dc_ld0`` carries addr 0x7F12_3456_7B50, way 7, bank 0x080,
@@ -191,18 +198,28 @@ Fills and learning writes
 -------------------------
 
 A fill takes the write port in the cycle after it is presented and writes
-hash(vtag) into the set and way that the cache gives. Any write uses the hash
-select of its write cycle.
+hash(vtag) into the set and way that the cache gives. Every write uses the hash
+select of its write cycle, and the macro bits [63:60] are written as zero with
+every write.
 
 The table also learns from the cache. When a registered report shows a line
 present in another way than predicted, or present although no way hit, we write
 the true way's tag and set its valid bit. If the load had hit, the valid bit of
-its predicted way is cleared at the same edge. At most one learning write is made
-per cycle (the lowest lane), and it is written in the cycle after the report is
-acted on. A fill in that cycle takes the port and the learning write is dropped.
-Dropped learning writes are not retried, because the next report of the same
-line asks again. Without learning, a flush or a reset on a warm cache would leave
-every resident line unpredicted until it was refilled.
+its predicted way is cleared at the same edge. A report is eligible when it is
+present with way_miss, its load did not fault and its lookup was not
+suppressed. At most one learning write is made per cycle, from the lowest lane
+with an eligible report, so a suppressed report on a lower lane does not block a
+higher lane. The request is registered at the end of the cycle in which the
+report is acted on and written at the following edge. When a fill is registered
+at the same edge as the request, the fill takes the port and the learning write
+is dropped. Dropped learning writes are not retried, because the next report of
+the same line asks again. Without learning, a flush or a reset on a warm cache
+would leave every resident line unpredicted until it was refilled.
+
+A head that leaves straight from the queue, directly or as a probe, had no
+lookup. It carries fault 0 and counts as not suppressed, so its way-miss report
+makes a learning write like any other. When it left with hit 1, the way that
+the learning write clears is the head's queued way.
 
 Suppression
 -----------
@@ -212,19 +229,25 @@ it is read. A lookup whose read address is captured at the same edge as a write
 to the same set is therefore suppressed. It gives no hit, and its report makes no
 learning write. The second rule keeps one hot set from feeding itself, where each
 learning write would suppress the next lookup, whose report would write again.
+The reference model shows the effect (see Reference model results, Single-set
+loop).
 
-During a freeze the macros' read enables are held low, so a held stage-A load
-keeps its data and a held stage-B load is read at the first running edge. Its
-suppression is judged at that edge.
+During a freeze the macros' read enables are held low. The macro outputs, the
+stage-A valid bits and the suppression flag hold, so a load held in stage A
+keeps the lookup it captured when it entered the stage. A repeated read could
+meet a fill or learning write, which go on during a freeze. A load held in
+stage B is read at the first running edge, and its suppression is judged at
+that edge.
 
 Clearing the valid bits
 -----------------------
 
-Reset, a write to FLUSH and a change of hash select clear all valid bits. A clear
-wins over a fill or learning write at the same edge. Loads already past stage B
-keep what they read and their reports correct them. With prediction disabled
-every lookup gives no hit, but fills and learning writes go on, so the table is
-warm when prediction is enabled again.
+Reset, a write to FLUSH and a change of hash select clear all valid bits. Loads
+already past stage B keep what they read and their reports correct them. With
+prediction disabled every lookup gives no hit, but fills and learning writes go
+on, so the table is warm when prediction is enabled again. What a clear, a
+write and a lookup at one edge do to each other is given in Ventnor-AGU
+interface, Requests that meet.
 
 Bank arbitration and replay
 ===========================
@@ -258,47 +281,77 @@ Replay queue
 The queue holds ``RQ_DEPTH`` entries in age order. An entry holds va[47:0],
 size, tag, way[3:0] and way_known. Only the head, the oldest entry, is ever
 served, so entries leave in exactly the order in which they entered. The queue
-takes at most four writes a cycle, in this order and each only while there is
-room:
+has four write slots a cycle, filled in this order:
 
 #. Stage-R losers and carry mispredicts, in lane order.
 #. Way-miss FIFO entries, oldest first.
 #. This cycle's way-miss reports, in lane order.
 
-Losers and carry mispredicts always fit, because the freeze rule keeps four
-places free in every running cycle.
+The room for writes is ``RQ_DEPTH`` - q, where q is the occupancy at the start
+of the cycle. An entry that the head frees in the same cycle is not counted,
+which keeps the dequeue off the arbitration loop, so it can be written again
+only from the next cycle. In a running cycle the room is at least four, so
+losers and carry mispredicts always fit.
 
 Head service
 ------------
 
-In a running cycle the head is served in one of two ways.
+In a running cycle a way-known head with no copy in flight asks for its bank at
+stage R with the lowest priority, below all four lanes. It also needs a lane,
+and it takes the lowest-numbered lane whose stage-R load does not leave this
+cycle (an empty lane, a carry mispredict or a bank loser). It leaves with hit 1,
+its way and its bank when no winning lane holds its bank and such a lane
+exists, and it is dequeued at the same edge. A head that loses asks again in
+the next cycle.
 
-A way-known head with no copy in flight asks for its bank at stage R with the
-lowest priority, below all four lanes. It also needs a lane, and it takes the
-lowest-numbered lane whose stage-R load does not leave this cycle (an empty lane,
-a carry mispredict or a bank loser). It leaves with hit 1, its way and its bank
-when no winning lane holds its bank and such a lane exists, and it is dequeued at
-the same edge. A head that loses asks again in the next cycle. The head never
-takes a slot that a new load could use, so new issue is never delayed by it.
+The queue makes its own free lanes with replay bubbles. In every running cycle
+*t* it compares q with the bubbles pending, which are the bubble scheduled for
+cycle *t* and the bubble slots now in stages B and A (at most one of each). When
+q is larger, a bubble is scheduled for cycle *t+1*. Each bubble goes to the next
+load port in turn, and the pointer advances with every bubble scheduled, so
+bubbles in consecutive cycles fall on ``ld0``, ``ld1``, ``ld2`` and ``ld3`` in
+that order. The chosen port is not ready in cycle *t+1*. If cycle *t+1* is not
+frozen the bubble is taken, and the port's stage B receives the bubble slot at
+edge *t+2*. The slot carries a copy of the head when the head, as it stands at
+the start of cycle *t+1*, is way-unknown and has no copy in flight. The head is
+then in flight. Otherwise the slot is empty and reaches stage R as a free lane
+that a way-known head can use.
 
-A way-unknown head needs a lookup at its true set, so it takes a bubble. The
-decision is made in cycle *t*. Load port *p*, chosen round-robin over the four
-load ports, is held not ready in cycle *t+1*. If cycle *t+1* is not frozen and
-port *p*'s skid register is empty, a copy of the head (va, size, tag, marked as a
-replay) enters port *p*'s stage B at edge *t+2* and the head is in flight. The
-round-robin pointer then moves to the next port. Otherwise the bubble is void
-and is scheduled again on the same port.
+A bubble whose cycle is frozen is void. It is not retried as such, and the
+count schedules again when it is needed. A bubble never meets a full skid
+register, since a skid is full only in the cycle after a frozen one and bubbles
+are scheduled only in running cycles. The pending bubble counts whether or not
+it will be taken, and a slot in stage B or A counts until it moves on to stage
+R, also when its copy has been cancelled. Slots hold their stage in frozen
+cycles like any load.
 
-At stage R the copy behaves as a load of lane *p*. With a hit it asks for its
-bank with lane *p*'s priority. When the copy leaves, with or without a hit, the
-head is dequeued. When the copy loses, the head takes the copy's way, becomes
-way-known and is no longer in flight, so it asks directly from the next cycle.
-A losing copy is not counted as a bank-conflict replay, because it makes no new
-entry.
+We first scheduled bubbles only for a way-unknown head. The reference model
+then showed 21% frozen cycles and 3.1 loads a cycle on the load-rate workload,
+because a way-known head could leave only on the lane of a bank loser or a
+carry mispredict, and there were too few of those to drain the queue. With
+bubbles scheduled from the count, the model gives 3.46 loads a cycle with no
+frozen cycles. The price is one issue slot for every bubble taken.
 
-A way-unknown head costs five cycles from the bubble decision to the dequeue, and
-no other entry is served in that time. This sets the carry-mispredict rate that
-the block can sustain (see Load-rate workload).
+Replay copies
+-------------
+
+A copy enters stage B with base = VA sign-extended from bit 47, index 0,
+displacement 0 and scale 0, so the adder gives its VA again and the checks pass
+as before. The set adder then gives the true set VA[11:6], and the copy has no
+carry check. Stage B takes one source a cycle, in this order: the skid register
+if it is full, else the link if it is ready, else the copy.
+
+At stage R the copy behaves as a load of the lane whose bubble it took. With a
+hit it asks for its bank with that lane's priority. When the copy leaves, with
+or without a hit, the head is dequeued. When the copy loses, the head takes the
+copy's way, becomes way-known and is no longer in flight, so it asks directly
+from the next cycle. A losing copy does not enter the queue again and is not
+counted as a bank-conflict replay.
+
+A way-unknown head holds the queue for at least four cycles, from the cycle in
+which its bubble is taken to the edge at which its copy leaves, and no other
+entry is served in that time. This sets the carry-mispredict rate that the block
+can sustain (see Reference model results, Carry-mispredict fraction).
 
 Freeze and skid registers
 =========================
@@ -306,8 +359,9 @@ Freeze and skid registers
 The queue and the verify buffer must never overflow. At the start of every cycle
 we look at three registered counts: q, the queue occupancy, a, the loads held in
 the verify places, and m, the way-miss FIFO occupancy. Cycle *t* is frozen when
-q > ``RQ_DEPTH`` - 4 or a + m > ``VB_DEPTH`` - 5. Both tests use registers only,
-so the freeze stays off the arbitration loop.
+q > ``RQ_DEPTH`` - 4 or a + m > ``VB_DEPTH`` - 5, which is q > 12 or a + m > 16 at
+the sizes chosen (see Sizes). Both tests use registers only, so the freeze stays
+off the arbitration loop.
 
 In a frozen cycle stages B, A and R of all six ports hold. No load or store
 leaves at the end of the cycle, and no stage-R load enters the queue. Result
@@ -319,8 +373,9 @@ through the frozen pipelines. In a frozen cycle the head therefore leaves on
 lane 0, provided the queue is not empty and a + m <= ``VB_DEPTH`` - 1 (a verify
 place is free for it). A way-known head leaves with hit 1, its way and its bank.
 A way-unknown head leaves with hit 0 as a probe, and its report brings the way.
-Lanes 1 to 3 carry nothing. A copy of the head in stage B, A or R is cancelled at
-the same edge, so the head cannot leave twice.
+Lanes 1 to 3 carry nothing. A copy of the head is cancelled at the same edge in
+whichever of stages B, A and R holds it, so the head cannot leave twice.
+First-pass loads are never cancelled.
 
 ``ready`` is a register, so it is still high in the first frozen cycle. Each
 link therefore has a one-entry skid register that takes a transfer made in a
@@ -337,12 +392,17 @@ The verify report carries no address, so we keep every load that has left until
 its report has been acted on. The cache reports two cycles after a departure and
 we register the report before using it, so a load waits in four places: its
 output register and three more places of a per-lane delay line. At full rate the
-four lanes hold 16 loads awaiting reports, and a counts them. The actions on a
-report are given in Ventnor-AGU interface, Verify reports.
+four lanes hold 16 loads awaiting reports, and a counts them. A fault load is
+counted too, because every departure holds its place until its report time,
+even though a fault load's report is ignored. The actions on a report are given
+in Ventnor-AGU interface, Verify reports.
 
 A way-missed load goes to the replay queue with the reported way. When the queue
 has no room or no write slot in that cycle, the load waits in the way-miss FIFO
-and moves on later, oldest first. The FIFO is ``VB_DEPTH`` deep.
+and moves on later, oldest first. Every way miss is written into the FIFO, and
+the read pointer skips the entries that the queue takes in the same cycle. The
+FIFO has 24 physical entries in four banks, of which at most 21 are live (see
+Sizes, Verify places).
 
 Registers
 =========
@@ -352,8 +412,14 @@ FLUSH and eight 32-bit event counters. It runs on ``axi_clk``. The enables and
 the hash select are read by the ``clk`` domain directly, as timed paths, because
 the clocks are related and their rising edges are aligned. FLUSH is a toggle on
 ``axi_clk``, and the ``clk`` domain clears the valid bits when it sees the toggle
-change. A counter clear crosses the same way. The counters count on ``clk`` and
-are read across directly. The map is in Ventnor-AGU interface, Registers.
+change, by comparing it with a copy registered every cycle. A counter clear
+crosses the same way. Both toggles reset on ``rst_n`` and not on
+``axi_rst_n``, since a toggle reset by ``axi_rst_n`` alone would look like a
+request. The counters
+count on ``clk`` and are read across directly. Each cycle's event counts are
+registered before they are added, to keep the adders off the arbitration paths
+that produce them. The map and the timing of every access are in Ventnor-AGU
+interface, Registers.
 
 Resets
 ======
@@ -367,11 +433,16 @@ verify places, way-miss FIFO, valid bits, counters, priority pointer and bubble
 pointer clear. Loads and stores that were in flight are dropped and the core
 discards them. The configuration in the ``axi_clk`` domain is kept. The AXI port
 holds its ready signals low while ``rst_n`` is low, because a counter access
-would reach logic in reset.
+would reach logic in reset. The result capture registers and most other wide
+data registers have no reset, since a valid bit beside each decides whether it
+is read. The ``dc_ld`` output registers and
+``sq_stS_fault`` are reset, so that no output to the cache is unknown after
+reset.
 
 ``axi_rst_n`` low alone returns CTRL to 0x3 and drops any AXI transfer in
 progress. If the hash select was not 0, the return to 0 is a change, and the clk
-domain clears the valid bits. Load and store traffic goes on.
+domain clears the valid bits, which is the only way in which ``axi_rst_n``
+reaches them. Load and store traffic goes on.
 
 No port accepts a transfer while the logic behind it is in reset. In the first
 cycle after each reset ends the port accepts a transfer: the issue links in the
@@ -403,8 +474,8 @@ Scan and clock gating
 Every flip-flop is a scan flop with synchronous reset. There are 16 chains,
 stitched by placement. Chains 0 to 14 hold the ``clk`` flops and are balanced
 within 5%. Chain 15 holds the ``axi_clk`` flops. Shift runs at 100 MHz with both
-clocks at 10 ns. With about 9,300 ``clk`` flops (see Sizes) a ``clk`` chain is
-about 620 flops, so one load takes about 6.2 us.
+clocks at 10 ns. With about 8,650 ``clk`` flops (see Sizes) a ``clk`` chain is
+about 580 flops, so one load takes about 5.8 us.
 
 Register groups are clock-gated through ``agu_clock_gate``, a wrapper of the
 ASAP7 ICG cell, with its SE pin on ``scan_en``. We gate each port's stage
@@ -505,10 +576,11 @@ Total                                                     8,173
 Core at 45%              8,173 / 0.45                     18,160
 =======================  ===============================  ===========
 
-We round this to a core of 191 x 96 um (18,336 um2). The register count from the
-pipeline as now specified is higher (Sizes gives about 9,300). The extra 1,800
-flops add about 650 um2 of cells and 1,400 um2 of core, which the first
-synthesis takes into account. The outline is fixed at RTL freeze.
+We rounded this to a core of 191 x 96 um (18,336 um2). The first synthesis at
+``RQ_DEPTH`` 16 gave 8,414 um2 with the macros, 3% above the estimate (see
+Sizes). Until RTL freeze the floorplan script sizes the core from the netlist,
+after the scan flops are swapped in, so that cells and macros fill 45% of it.
+The outline is fixed at RTL freeze.
 
 Data flow and placement
 -----------------------
@@ -575,8 +647,8 @@ Power grid
 The grid has M1 and M2 rails and M5 and M6 straps, and the block's supply pins
 are on the M6 straps. Static drop must stay within 3% per rail, which is
 18.9 mV at the 0.63 V of the slow corner. Each macro is taken at 1.5 mW, or
-2.4 mA at 0.63 V, so the eight macros draw about 19 mA. The straps over the macro row carry that current
-in addition to the logic.
+2.4 mA at 0.63 V, so the eight macros draw about 19 mA. The straps over the
+macro row carry that current in addition to the logic.
 
 Sizes
 =====
@@ -584,12 +656,33 @@ Sizes
 Replay queue depth
 ------------------
 
-``RQ_DEPTH`` is 32 by default and may be set from 16 to 48 after trial synthesis.
-It is the main area lever. An entry is 48 + 2 + 7 + 4 + 1 = 62 bits (va, size,
-tag, way, way_known), so the queue holds 992, 1,984 or 2,976 flops at depths 16,
-32 and 48. The freeze keeps four places free, one for each lane's possible loser
-or carry mispredict in the next running cycle. The load rate must hold across
-the whole range (see Load-rate workload).
+``RQ_DEPTH`` is the main area lever. It may be set from 16 to 48 in steps of
+four, because the queue array is split into four banks and write slot k always
+lands in bank (tail + k) mod 4. An entry is 48 + 2 + 7 + 4 + 1 = 62 bits (va,
+size, tag, way, way_known), so the queue holds 992, 1,984 or 2,976 flops at
+depths 16, 32 and 48.
+
+``RQ_DEPTH`` is set to 16. The first synthesis (``make synth``, which runs
+``flow/synth.tcl``) gave these counts.
+
+==========  ======  ======================================
+RQ_DEPTH    Cells   Cell area with the macros (um2)
+==========  ======  ======================================
+32          49,737  8,839
+16          47,623  8,414
+==========  ======  ======================================
+
+Placement adds repair buffers to either, so 16, the smallest depth allowed,
+comes nearest the planned 48,000 placed cells. The depth costs no load rate on
+the workload. The testbench gives 3.460 loads a cycle at 16 and at 48
+(``tests/load_rate/run.sh``), and the reference model 3.462 at 16, 32 and 48,
+because the queue never holds more than 12 entries there.
+
+The freeze keeps four places free, one for each lane's possible loser or carry
+mispredict in the next running cycle. At ``RQ_DEPTH`` 16 a cycle is frozen when
+q > 16 - 4 = 12. A running cycle starts with at most 12 entries and writes at
+most four, and a frozen cycle writes only into free places, so the queue never
+holds more than 16.
 
 Verify places
 -------------
@@ -604,11 +697,15 @@ Verify places
 A running cycle needs a + m <= 16 and adds at most four loads, and a frozen cycle
 needs a + m <= 20 for the head and adds at most one, so a + m never exceeds 21.
 Because a can reach 16 at full rate, a threshold any lower would freeze a
-pipeline that is running clean. The way-miss FIFO is 21 entries deep, enough for
-the case a = 0.
+pipeline that is running clean. The way-miss FIFO therefore never holds more
+than 21 live entries. It has 24 physical entries, the next multiple of four,
+because every way miss is written into it and the four banks take up to four
+writes a cycle.
 
 Register count
 --------------
+
+We estimate the flops from the registers as specified, at ``RQ_DEPTH`` 16.
 
 ===========================================  ================================  ======
 Group                                        Derivation                        Flops
@@ -619,72 +716,356 @@ Skid registers                               6 x 172                           1
 Load stages A and R                          4 x (80 + 68)                     592
 Store delay stages and ``sq`` outputs        2 x 3 x 59                        354
 ``dc_ld`` outputs and verify places          4 x (77 + 3 x 64)                 1,076
-Way-miss FIFO                                21 x 61                           1,281
-Replay queue at 32                           32 x 62                           1,984
+Way-miss FIFO                                24 x 61                           1,464
+Replay queue at 16                           16 x 62                           992
+Head and next head                           2 x 62                            124
 Valid bits                                   64 x 12                           768
 Fill, reports, pointers, control                                               about 100
 Registers and counters                                                         about 350
-Total                                                                          about 9,300
+Total                                                                          about 8,650
 ===========================================  ================================  ======
 
 Load-rate workload
 ==================
 
 A bank-uniform load stream must sustain 3.0 loads per cycle at ``RQ_DEPTH`` 16,
-32 and 48. The figure counts the loads per cycle that leave with hit 1 and whose
-report says present and not way_miss, over a steady window. We measure it on this
-workload.
+32 and 48. The load rate is the number of reports per cycle that say present
+and not way_miss, which on this workload are the loads that left with hit 1 and
+the right way. The reference model defines the workload, and we measure on it
+as follows.
 
-* All four load links offer a load every cycle, and both store links offer a
-  store every cycle.
-* The cache holds 768 lines, one in every way of every set, and the table is
-  warmed by one fill of each line before the window. Hash select is 0, and the
-  lines are chosen so that no two tags in a set hash alike. There are no true
-  misses and no fills in the window.
-* Each load picks its set and its way uniformly and independently, so its bank
-  is uniform over the twelve.
-* Every access is 8 bytes, aligned and canonical. Index is 0, scale is 0, and
-  both sources are 0.
-* One load in fifty is a carry mispredict. For those loads base[5:0] + disp[5:0]
-  is 64 or more, and for the rest it is less than 64.
-* The window is 10,000 cycles after 2,000 cycles of warm-up traffic.
+Cycle 0 is the first cycle after ``rst_n`` is released. CTRL keeps its reset
+value, so prediction and counting are on and hash 0 is selected. The cache holds
+768 lines, one in every way of every set. The line in set ``s`` and way ``w``
+has VA[47:12] = ``(w << 20) | (s << 10) | 0x155``. Under hash 0 these tags fold
+to ``0x155 ^ s ^ w``, so the twelve ways of a set never share a micro-tag. In
+cycles 0 to 767, ``dc_fill`` presents fill ``n`` for set ``n / 12`` and way
+``n % 12`` with that line's tag. The first operations are chosen in cycle 776.
+
+A port chooses its next operation in the cycle in which its previous one
+transfers, and presents it from the following cycle on. All six links therefore
+hold ``valid`` high, and a port is idle only while ``ready`` is low. A load is
+built as follows.
+
+===============  ===============================================================
+Field            Value
+===============  ===============================================================
+Line             Set ``s`` uniform over 0 to 63 and way ``w`` uniform over 0 to
+                 11, so the bank is uniform over the twelve
+VA               Line address plus word offset ``8o``, with ``o`` in 0 to 7
+``disp``         ``64u + 8j``, with ``u`` uniform over 0 to 63 and ``j`` in 0
+                 to 7
+``base``         VA minus ``disp``, modulo 2^64
+``index``        0, with ``index_src`` 0 and ``scale`` uniform over 0 to 3
+``size``         3 (8 bytes, aligned and canonical)
+``base_src``     0 for three operations in four, else the port's own bus
+``tag``          The free tag that has been free longest, of the 128
+===============  ===============================================================
+
+The word offset and the low displacement are drawn as a pair. The pair carries
+out of VA[5:0] when ``o < j``, which holds for 28 of the 64 pairs, and such a
+load is a carry mispredict. A fraction ``c`` = 2% of the loads takes one of these
+28 pairs and the rest take one of the other 36, each pair equally likely within
+its group. A load's tag becomes free again when its report says present and not
+way_miss.
+
+An operation that takes its base from a bus uses ``base_src`` = port number + 1,
+so ``ld0`` to ``ld3`` read ``rbus0`` to ``rbus3``, and ``st0`` and ``st1`` read
+``rbus4`` and ``rbus5``. The bus carries the true base with ``valid`` high in
+the cycle in which the operation is chosen, and ``iss_P_base`` carries a random
+value, so a wrong select gives a wrong address. Buses 0 to 5 are otherwise idle.
+Buses 6 to 11 carry random data with ``valid`` high in half of the cycles.
+
+A store has VA[47:12] = 0x7_0000_0000 plus a random 20-bit value and a random
+8-byte-aligned VA[11:0]. Its ``disp`` is a random multiple of 8 from -2048 to
+2040 and its base is VA minus ``disp``. ``index``, ``scale`` and ``index_src``
+are 0, and ``base_src`` follows the bus rule above. Stores are 8 bytes, with
+tags 0 to 63 in turn.
+
+The cache answers on lane N two cycles after each departure on ``dc_ldN``, with
+``valid`` and ``present`` high and the line's own way. ``way_miss`` is asserted
+when the load left with hit 0 or with another way. Lanes with no departure get
+``valid`` low. There are no true misses and no fills after cycle 767.
+
+The window is cycles 2,776 to 22,775, after 2,000 cycles of traffic. The frozen
+fraction and the queue occupancy are sampled at the start of every cycle of the
+window, and the replay rates are the counter increments over it. After the
+window the links stop offering, and the block must drain within 5,000 cycles.
+The scoreboard checks every departure against the load's own address, checks
+that no load leaves twice on one pass, and checks every store address and tag
+in order.
 
 With four loads on uniform banks, 12 x (1 - (11/12)^4) = 3.53 distinct banks are
 asked for per cycle, so bank losers make up about 0.47 replays per cycle before
-any freeze. Each carry mispredict holds the head for five cycles (see Head
-service), so at 3.0 loads per cycle carry mispredicts alone would use 0.3 of the
-head's time at this rate.
-
-The figures below come from the reference model and the testbench. The cells are
-empty until those runs have been made.
-
-==========  ===================  ===============  =====================
-RQ_DEPTH    Model, loads/cycle   Frozen cycles    Testbench, loads/cycle
-==========  ===================  ===============  =====================
-16
-32
-48
-==========  ===================  ===============  =====================
-
-The reference model also gives the carry-mispredict rate at which 3.0 loads per
-cycle stops holding, at each depth.
-
-==========  ======================================
-RQ_DEPTH    Carry-mispredict rate at 3.0 loads/cycle
-==========  ======================================
-16
-32
-48
-==========  ======================================
+any bubble is taken. At 2% a carry mispredict reaches the head about 0.07 times
+a cycle, and each holds the head for at least four cycles (see Replay copies),
+so carry mispredicts take about a quarter of the head's time.
 
 Protocol models
 ===============
 
-This section holds what the Murphi models of the replay pipeline and its
-messages found, what their writer had to decide, and what the models leave out.
+Two Murphi models check the replay rules of this specification. They are kept
+in ``model/murphi`` and run by ``make model`` through ``model/murphi/run.sh``,
+outside CI. The script translates each model with rumur, compiles the verifier
+with ``gcc -O2 -mcx16`` and runs it on four threads. It fails on any error, on a
+cover point that is never reached and on a run longer than five minutes.
+
+The pipeline model (``replay_pipeline.m``) follows the block cycle by cycle. One
+rule is one clock cycle, and its parameters are what arrives in that cycle: a
+load or nothing on each issue link, and a fill, a flush or nothing from the
+cache side. It holds all the state that the replay rules read and write: the
+skid registers and ``ready``, stages B, A and R, the rotating lane priority, the
+replay queue with its in-flight flag, the pending bubble with its port and
+pointer, the bubble slots in stages B and A, the four verify places per lane
+with their registered reports, the way-miss FIFO, the fill and learning-write
+registers, and the micro-tags and valid bits of one set. Bubbles follow the
+count rule of Head service.
+
+The message model (``replay_messages.m``) treats departures, verify reports and
+replay entries as messages. The cache may answer a departure at any later time,
+in departure order, so the model does not depend on the verify latency. Stage R
+outcomes, predictions and the timing of bubbles are left open, so a copy of a
+way-unknown head may enter in any running cycle, which includes every cycle that
+the count rule allows. A report is matched against the block's own record of
+the oldest departure on its lane, and a report that finds no departure, or a
+load that is not waiting for one, is an error.
+
+Model sizes
+-----------
+
+The models run at two load lanes, the fewest at which two loads can meet on one
+bank. With P lanes the freeze margins keep their form: the queue freezes above
+``RQ_DEPTH`` - P entries and the verify count above ``VB_DEPTH`` - (P + 1), and
+during a freeze the head leaves while the verify count is at most ``VB_DEPTH`` -
+1.
+
+===========================  ==================  ==================
+Quantity                     Pipeline model      Message model
+===========================  ==================  ==================
+Lanes and load ports         2                   2
+Ways and banks               2                   2
+Sets                         1                   1
+Lines                        2                   1
+Load identities              2                   4 (symmetric)
+RQ_DEPTH                     3                   4
+VB_DEPTH                     4                   3
+Verify latency               2, registered       any, in order
+===========================  ==================  ==================
+
+The verify threshold ``VB_DEPTH`` - (P + 1) is 1 in the pipeline model and 0 in
+the message model, not the 4P that four places per lane would give. Safety rests
+on the P + 1 places above the threshold, not on the threshold itself, and a low
+threshold lets a few loads reach a freeze on the verify count.
+
+A two-entry queue was too small. With two lanes it freezes whenever it holds an
+entry, so a running cycle never sees a head. The count q + a + m of loads in the
+queue, the verify places and the FIFO can grow only in a running cycle, so it
+never exceeds ``RQ_DEPTH`` + ``VB_DEPTH`` - P - 1, and the head can be held for
+a verify place only when ``RQ_DEPTH`` is at least P + 2. The pipeline model
+uses three entries so that bubbles and in-flight heads occur, and the message
+model uses four so that the head reserve is reached.
+
+Properties
+----------
+
+Every load carries an identity, and the models keep a record of each identity
+beside the design state. The following must hold in every reachable state.
+
+* A live load is in exactly one place (skid, stage B, A or R, queue, FIFO or a
+  verify place), and an idle identity is in none.
+* A load has at most one departure awaiting its report, so it leaves once for
+  each attempt. A copy of the head exists exactly while the head is in flight.
+* A copy is only ever in a bubble slot, and the counted bubble slots in stages B
+  and A agree with the slots in the pipeline.
+* No bubble is pending while its port's skid register is full.
+* A departure carries the line and fault flags that the load was issued with.
+  A faulting load never enters the queue or the FIFO.
+* Every report is for the oldest departure on its lane. Only the head leaves
+  the queue, and a departing or losing copy belongs to the current head.
+* The queue never overflows, and a stage-R loser always finds room. The verify
+  count a + m never exceeds ``VB_DEPTH``.
+
+Freezes must clear. In the message model this is a liveness property, checked
+from every reachable state: some sequence of cache responses leads to a cycle
+that is not frozen, and another one empties the block. In the pipeline model it
+is a bound on every path. While the cache is quiet (no fill and no flush), no
+freeze lasts more than 12 cycles, and without new issue every load has left
+within 24 cycles. A cache that keeps moving a line can keep a head returning as
+a way miss indefinitely, which is why fills reset the bound. The warm-cache case
+is reached by filling lines and then flushing the valid bits, after which every
+load leaves with hit 0 and returns as a way miss.
+
+The pipeline model covers, among others, a bubble void in a freeze, an empty
+bubble slot, a way-known head that leaves on the lane of an empty slot, a head
+copy cancelled by a freeze, a copy that loses its bank, a learning write dropped
+for a fill, a way miss after a suppressed lookup, a way miss with all valid bits
+clear and a faulting load that also carries. The message model covers a head
+held for a verify place, a way miss waiting in the FIFO and a cancelled head
+copy.
+
+Model results
+-------------
+
+=============  ==========  =======  ================================
+Model          States      Time     Result
+=============  ==========  =======  ================================
+Pipeline       5,228,464   285 s    no error, every cover reached
+Messages       4,067,622   147 s    no error, every cover reached
+=============  ==========  =======  ================================
+
+Times are for four verifier threads. Neither model found a fault in the replay
+rules, so no counterexample became a test. The testbench run ``test=murphi``
+takes the models' warm-cache case to the RTL instead, with flushes and hash
+changes on a warm cache under 30% carry mispredicts. The pipeline model grew from 3.6
+million states under the head-only bubble rule and now runs close to the
+five-minute limit. Whether the drain bound of 24 cycles is tight under the count
+rule has not been checked.
+
+The models showed that a bubble void because its port's skid drains cannot
+happen, and they check this as a property. The skid term in the load port's
+bubble take condition therefore never changes the result.
+
+The points that the rules had left open were settled in the models and are
+stated where they belong: the room for queue writes and the write slots
+(Replay queue), the held lookup in stage A (Suppression), the bubble count and
+the copy decision (Head service), and the reports of a head that left straight
+from the queue (Fills and learning writes). One point differs from the RTL. Both
+models advance the bubble pointer when a bubble is taken, so bubbles in
+consecutive cycles fall on ports p, p, p + 1. The RTL and the reference model
+advance it with every bubble scheduled, as Head service states. The port order
+does not enter any property, but the protocol models have not been run with the
+RTL's order.
+
+What the models leave out
+-------------------------
+
+Stores, operands, result capture, reset and the AXI registers are not modeled,
+since none of them reads or writes replay state. The hash is not modeled, and a
+line's tag is the line itself, so there is no aliasing. A carry-mispredicted
+first pass reads another set, and the model takes that lookup as no hit. The
+cache always reports with ``valid`` high. Neither functional ECO is modeled.
+
+The pipeline model with three load identities ran past five minutes, so it was
+cut to two. Cases that need three loads in the pipeline at once are therefore
+not reached there, for example two bank losers and a way-miss report in one
+cycle, or a way miss that waits in the FIFO. With two loads a way-known head
+always finds a free lane, so the case that the count rule was made for, where an
+empty bubble slot is the only free lane at stage R, is not reached either. The
+cover for a head leaving on an empty slot does not tell a slot that was empty
+when taken from one whose copy a freeze cancelled. The message model reaches the
+FIFO and the head reserve, but without the pipeline timing.
 
 Reference model results
 =======================
 
-This section holds the results of the transaction-level reference model on the
-load-rate workload, including its single-set collision figure.
+The reference model in ``model/`` follows the rules of this specification cycle
+by cycle at the ports, with a small scheduler, cache and scoreboard around it
+that drive the load-rate workload. Every model figure in this section comes from
+one run of ``python3 model/load_rate.py``, which takes about 40 seconds on four
+processes. The run uses seed 1 and repeats exactly. It exits with status 1 when
+a load rate at a depth or in the single-set loop is below 3.0, or when any check
+fails.
+
+The testbench's workload run (``test=workload``) uses the same lines, warm-up
+and carry fraction but its own random sequence, a 10,000-cycle window, and
+loads that take every operand from the register read with scale 0, so its
+figure agrees with the model's only statistically.
+
+Load rate
+---------
+
+These figures are for ``c`` = 2%. Rates are per cycle, and the queue column gives
+the mean occupancy with the maximum in parentheses.
+
+========  =========  ======  =========  =======  =======  ======  ======  =======  =========
+RQ_DEPTH  Load rate  Frozen  Queue      Bank     Carry    Way     Head    Bubbles  Testbench
+                                        replays  mispr.   misses  copies  taken    load rate
+========  =========  ======  =========  =======  =======  ======  ======  =======  =========
+16        3.462      0.000   2.3 (10)   0.338    0.070    0.000   0.070   0.538    3.460
+32        3.462      0.000   2.3 (10)   0.338    0.070    0.000   0.070   0.538    not run
+48        3.462      0.000   2.3 (10)   0.338    0.070    0.000   0.070   0.538    3.460
+========  =========  ======  =========  =======  =======  ======  ======  =======  =========
+
+The three depths give the same figures because the queue never holds more than
+12 entries, and even at ``RQ_DEPTH`` 16 a cycle is frozen only above 12. No cycle
+is frozen and no fill arrives in the window, so no head leaves as a probe and no
+report comes back as a way miss. Each carry mispredict takes one copy of the
+head through a bubble, and the copy reads the micro-tags at the true set.
+
+Each bubble that is taken holds one load port not ready for one cycle, so the
+load rate is four less the bubble rate (3.462 + 0.538). The count rule takes
+more bubbles than entries arrive (0.538 against 0.408 a cycle). It schedules a
+bubble four cycles before the slot reaches stage R, and in the meantime a
+way-known head often leaves on a lane freed by a bank loser or a carry
+mispredict.
+
+Carry-mispredict fraction
+-------------------------
+
+This sweep keeps the workload and changes ``c`` only. Rates are loads per cycle.
+
+=====  ======  ======  ======
+c      RQ 16   RQ 32   RQ 48
+=====  ======  ======  ======
+0      3.66    3.66    3.66
+1%     3.57    3.57    3.57
+2%     3.46    3.46    3.46
+3%     3.33    3.33    3.33
+4%     3.19    3.20    3.20
+5%     3.01    3.07    3.08
+6%     2.81    2.86    2.87
+7%     2.63    2.66    2.67
+8%     2.48    2.50    2.50
+9%     2.31    2.37    2.37
+10%    2.19    2.25    2.26
+15%    1.80    1.83    1.81
+20%    1.55    1.56    1.55
+25%    1.36    1.37    1.39
+30%    1.23    1.23    1.22
+=====  ======  ======  ======
+
+Interpolating between 5% and 6%, the rate falls below 3.0 at ``c`` = 5.0% for
+``RQ_DEPTH`` 16, 5.3% for 32 and 5.4% for 48. From 3% on the depths differ
+slightly, because the queue then reaches the freeze threshold of the smaller
+depths at times.
+
+Single-set loop
+---------------
+
+In this case every load reads set 5, with ``w`` still uniform, so the stream
+stays bank-uniform. The cache also refills one resident line of set 5 with its
+own tag every 256 cycles, in cycle 776 + 256k for k >= 1, at way k mod 12. A
+refill changes no prediction, but it takes the write port, so it suppresses the
+lookups of set 5 that are captured at its write edge. The run is at
+``RQ_DEPTH`` 32 with ``c`` = 2%. For comparison the model is also run with
+suppressed lookups allowed to make learning writes, which the block never does.
+Rates are per cycle.
+
+===============  =========  ======  =========  ==========  ======  ========  ======
+Learning writes  Load rate  Frozen  Queue      Suppressed  Way     Learning  Fills
+from suppressed                                lookups     misses  writes
+===============  =========  ======  =========  ==========  ======  ========  ======
+Not made         3.436      0.000   2.5 (14)   0.0130      0.0130  0.0000    0.0039
+Made             3.093      0.014   11.4 (32)  0.3018      0.3044  0.1013    0.0039
+===============  =========  ======  =========  ==========  ======  ========  ======
+
+With the rule, each refill costs about 3.5 way misses (the carrying loads read
+set 4 and escape), and nothing else follows. Without it, each of those way
+misses asks for a learning write to set 5, and that write suppresses the next
+lookups of set 5, whose reports ask for another. In a loop on one set such a
+chain keeps going until a write is dropped or merges with another, so the
+chains from successive refills pile up. Suppressed lookups rise about
+twentyfold, the queue reaches its full 32 entries, and the rate drops to 3.093.
+
+Flush recovery
+--------------
+
+At ``RQ_DEPTH`` 32 with ``c`` = 2%, the model clears all valid bits at the edge
+after cycle 7,776, which is 5,000 cycles into the window. The rate before the
+flush is 3.459. Every resident line must then be learned again from way-miss
+reports. Over the 3,000 cycles after the flush, taken in 100-cycle windows, the
+lowest rate is 0.98. The first 500-cycle window, on a 100-cycle grid, that
+reaches within 5% of 3.459 starts 1,900 cycles after the flush. The testbench
+run ``test=flush_hash`` writes FLUSH instead, so its clear lands a few cycles
+later. It checks that the rate comes back within 5% of its earlier value, after
+a flush and again after a hash change.

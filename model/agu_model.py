@@ -371,6 +371,7 @@ class AguModel:
                    + self.bubble_in_a)
         if not frozen and len(self.queue) > pending:
             new_bubble = self.bubble_ptr
+            self.bubble_ptr = (self.bubble_ptr + 1) & 3
 
         # verify reports, registered last cycle
         learn = None
@@ -493,7 +494,6 @@ class AguModel:
             port = self.bubble_port
             if not frozen and self.skid[port] is None:
                 self.bubble_in_b = True
-                self.bubble_ptr = (self.bubble_ptr + 1) & 3
                 self.bubbles_used += 1
                 if offer_copy:
                     copy = Op()
