@@ -371,6 +371,7 @@ module ventnor_agu_tb;
     finished = 1'b1;
     $display("cycles %0d, loads %0d, stores %0d, departures %0d, errors %0d",
              cycle, total_loads, total_stores, total_departures, errors);
+    $display("exact lookups %0d (%0d hits), bubbles checked %0d", exact_lookups, exact_hits, bubbles_seen);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
@@ -422,6 +423,14 @@ module ventnor_agu_tb;
     logic [3:0]  known_way;
     bit          lost;
     logic [11:0] beaten;
+    logic [5:0]  read_set;
+    bit          looked_up;
+    logic [119:0] seen_tags;
+    logic [11:0] seen_valid;
+    logic [11:0] seen_known;
+    int          suppressed;
+    int          model_hit;
+    int          model_way;
   } load_t;
 
   typedef struct {
@@ -521,6 +530,7 @@ module ventnor_agu_tb;
   int     carry_permille = 20;
   int     refill_period = 0;
   int     single_set = -1;
+  int     hot_way = -1;
   int     bus_operand_rate = 0;
   int     fill_traffic = 0;
 
@@ -635,7 +645,7 @@ module ventnor_agu_tb;
     found = 1'b0;
     for (int attempt = 0; attempt < 8; attempt++) begin
       set = single_set >= 0 ? single_set : below(SETS);
-      way = below(WAYS);
+      way = hot_way >= 0 ? hot_way : below(WAYS);
       if (line_valid[set][way]) begin
         found = 1'b1;
         return line_address(line_vtag[set][way], set);
@@ -781,6 +791,231 @@ module ventnor_agu_tb;
     for (int i = 0; i < 8; i++) expect_count[i] = 0;
   endtask
 
+  // Micro-tag table model. Entries that a write of uncertain timing may have
+  // touched are marked unknown and are not predicted.
+  localparam int FILL_WRITE = 0;
+  localparam int LEARNING_WRITE = 1;
+  localparam int CLEAR_WRITE = 2;
+
+  typedef struct {
+    longint      at;
+    int          kind;
+    int          set;
+    int          way;
+    logic [35:0] vtag;
+    int          clear_way;
+    bit          certain;
+  } table_write_t;
+
+  table_write_t table_writes [$];
+  logic [9:0]  table_tag [SETS][WAYS];
+  bit          table_valid [SETS][WAYS];
+  bit          table_known [SETS][WAYS];
+  logic [1:0]  hash_now = 2'd0;
+  bit          predict_now = 1'b1;
+  logic [1:0]  hash_at [16];
+  longint      config_doubt_until = 0;
+  bit          previous_bvalid = 1'b0;
+  longint      exact_lookups = 0;
+  longint      exact_hits = 0;
+
+  // Bubble rotation
+  bit          bubble_known = 1'b1;
+  int          bubble_next = 0;
+  longint      bubbles_seen = 0;
+
+  task automatic schedule_table_write(longint at, int kind, int set, int way, logic [35:0] vtag,
+                                      int clear_way, bit certain);
+    table_writes.push_back('{at, kind, set, way, vtag, clear_way, certain});
+  endtask
+
+  // The clk domain takes a new CTRL from the edge at which bvalid rises and
+  // clears the valid bits one edge later.
+  task automatic follow_config();
+    logic [3:0] value;
+    if (axi_bvalid && !previous_bvalid && axi_busy && axi_now.write && axi_bresp == OKAY) begin
+      if (axi_now.addr == FLUSH) schedule_table_write(cycle + 1, CLEAR_WRITE, 0, 0, '0, -1, 1'b1);
+      if (axi_now.addr == CTRL && axi_now.strb[0]) begin
+        value = axi_now.data[3:0];
+        if (value[3:2] != hash_now) schedule_table_write(cycle + 1, CLEAR_WRITE, 0, 0, '0, -1, 1'b1);
+        hash_now = value[3:2];
+        predict_now = value[0];
+      end
+    end
+    previous_bvalid = axi_bvalid;
+
+    // axi_rst_n returns CTRL to its reset value at an edge the interface
+    // does not pin down, so the table is not predicted around it
+    if (!axi_rst_n && cycle > 20) begin
+      config_doubt_until = cycle + 6;
+      hash_now = 2'd0;
+      predict_now = 1'b1;
+      for (int s = 0; s < SETS; s++)
+        for (int w = 0; w < WAYS; w++) table_known[s][w] = 1'b0;
+    end
+    hash_at[int'(cycle % 16)] = hash_now;
+  endtask
+
+  // Writes that land at the edge starting this cycle
+  task automatic apply_table_writes();
+    bit fill_now;
+    bit clear_now;
+    bit certain;
+    table_write_t w;
+    fill_now = 1'b0;
+    clear_now = !edge_rst_n;
+    foreach (table_writes[i]) begin
+      if (table_writes[i].at == cycle && table_writes[i].kind == FILL_WRITE) fill_now = 1'b1;
+      if (table_writes[i].at == cycle && table_writes[i].kind == CLEAR_WRITE) clear_now = 1'b1;
+      if (!edge_rst_n) table_writes[i].certain = 1'b0;
+    end
+    for (int i = 0; i < table_writes.size(); ) begin
+      w = table_writes[i];
+      if (w.at > cycle) begin
+        i++;
+        continue;
+      end
+      table_writes.delete(i);
+      if (w.kind == CLEAR_WRITE || clear_now) continue;
+      if (w.kind == LEARNING_WRITE && fill_now) continue;
+      certain = w.certain && cycle > config_doubt_until;
+      table_tag[w.set][w.way] = utag_hash(w.vtag, hash_at[int'((cycle - 1) % 16)]);
+      table_valid[w.set][w.way] = 1'b1;
+      table_known[w.set][w.way] = certain;
+      if (w.clear_way >= 0) begin
+        table_valid[w.set][w.clear_way] = 1'b0;
+        table_known[w.set][w.clear_way] = certain;
+      end
+    end
+    if (clear_now)
+      for (int s = 0; s < SETS; s++)
+        for (int w2 = 0; w2 < WAYS; w2++) begin
+          table_valid[s][w2] = 1'b0;
+          table_known[s][w2] = 1'b1;
+        end
+  endtask
+
+  // A first-pass load in stage B this cycle reads its row, and its lookup is
+  // suppressed by a write to that row at the next edge
+  task automatic take_lookups();
+    int set;
+    int suppressed;
+    bit fill_next;
+    bit clear_next;
+    for (int tag = 0; tag < LOAD_TAGS; tag++) begin
+      if (!live[tag] || loads[tag].issued != cycle - 1 || loads[tag].departures != 0) continue;
+      set = int'(loads[tag].read_set);
+      fill_next = 1'b0;
+      clear_next = 1'b0;
+      foreach (table_writes[i])
+        if (table_writes[i].at == cycle + 1) begin
+          if (table_writes[i].kind == FILL_WRITE) fill_next = 1'b1;
+          if (table_writes[i].kind == CLEAR_WRITE) clear_next = 1'b1;
+        end
+
+      // A fill drops the learning write of the same edge
+      suppressed = 0;
+      foreach (table_writes[i])
+        if (table_writes[i].at == cycle + 1 && table_writes[i].set == set) begin
+          if (table_writes[i].kind == FILL_WRITE) suppressed = 1;
+          if (table_writes[i].kind == LEARNING_WRITE && !fill_next && suppressed != 1)
+            suppressed = table_writes[i].certain ? 1 : -1;
+        end
+      if (clear_next && suppressed != 0) suppressed = -1;
+      if (cycle + 1 <= config_doubt_until) suppressed = -1;
+      loads[tag].suppressed = suppressed;
+      loads[tag].looked_up = 1'b1;
+      for (int w = 0; w < WAYS; w++) begin
+        loads[tag].seen_tags[10 * w +: 10] = table_tag[set][w];
+        loads[tag].seen_valid[w] = table_valid[set][w];
+        loads[tag].seen_known[w] = table_known[set][w];
+      end
+    end
+  endtask
+
+  // Stage A compares with the hash of this cycle
+  task automatic predict_lookups();
+    logic [9:0] hash;
+    load_t l;
+    for (int tag = 0; tag < LOAD_TAGS; tag++) begin
+      if (!live[tag] || loads[tag].issued != cycle - 2 || loads[tag].departures != 0 || !loads[tag].looked_up) continue;
+      l = loads[tag];
+      l.model_hit = -1;
+      l.model_way = 0;
+      if (l.suppressed == 1) l.model_hit = 0;
+      else if (l.suppressed == 0 && cycle > config_doubt_until) begin
+        if (!predict_now) l.model_hit = 0;
+        else begin
+          hash = utag_hash(l.va[47:12], hash_now);
+          l.model_hit = 0;
+          for (int w = 0; w < WAYS; w++) begin
+            if (!l.seen_known[w]) begin
+              l.model_hit = -1;
+              break;
+            end
+            if (l.seen_valid[w] && l.seen_tags[10 * w +: 10] == hash) begin
+              l.model_hit = 1;
+              l.model_way = w;
+              break;
+            end
+          end
+        end
+      end
+      loads[tag] = l;
+    end
+  endtask
+
+  // Learning writes from this cycle's way-miss reports, lowest lane first.
+  // A departure whose lookup the bench cannot time makes its write, and the
+  // writes of the lanes above it, uncertain.
+  task automatic schedule_learning(int lane, departure_t d, int way, inout bit taken, inout bit doubtful);
+    int tag;
+    int eligible;
+    load_t l;
+    tag = int'(d.tag);
+    l = loads[tag];
+    eligible = -1;
+    if (live[tag] && l.left_at == d.at && l.departures == 1 && l.left_at == l.issued + 4 && !l.carry &&
+        calm_span(l.issued, l.issued + 3) && l.looked_up && l.suppressed >= 0)
+      eligible = l.suppressed == 0 ? 1 : 0;
+    if (taken || eligible == 0) return;
+    schedule_table_write(cycle + 3, LEARNING_WRITE, int'(d.addr[11:6]), way, d.addr[47:12],
+                         d.hit ? int'(d.way) : -1, eligible == 1 && !doubtful);
+    if (eligible == 1) taken = 1'b1;
+    else doubtful = 1'b1;
+  endtask
+
+  // Bubble port rotation, judged only in cycles that cannot freeze and
+  // follow one that could not either, so that no skid is full
+  task automatic check_bubbles();
+    int held;
+    int port;
+    held = 0;
+    port = -1;
+    if (!edge_rst_n) begin
+      bubble_known = 1'b1;
+      bubble_next = 0;
+      return;
+    end
+    for (int p = 0; p < LOAD_PORTS; p++)
+      if (iss_ready[p] !== 1'b1) begin
+        held++;
+        port = p;
+      end
+    if (calm_span(cycle - 1, cycle)) begin
+      if (held > 1) fail($sformatf("%0d load links not ready in one cycle with no freeze possible", held));
+      if (held == 1) begin
+        if (bubble_known && port != bubble_next)
+          fail($sformatf("bubble on ld%0d, expected ld%0d", port, bubble_next));
+        bubble_next = (port + 1) % LOAD_PORTS;
+        bubble_known = 1'b1;
+        bubbles_seen++;
+      end
+    end else if (held != 0) begin
+      bubble_known = 1'b0;
+    end
+  endtask
+
   // Departures on the cache lanes
   task automatic take_departures();
     logic [11:0] used;
@@ -851,6 +1086,13 @@ module ventnor_agu_tb;
                      lane, tag, dc_hit[lane], dc_way[lane], l.known_way));
 
     // First departure
+    if (l.departures == 0 && !l.carry && l.model_hit >= 0 && calm_span(l.issued, l.issued + 3)) begin
+      exact_lookups++;
+      if (l.model_hit == 1) exact_hits++;
+      if (int'(dc_hit[lane]) != l.model_hit || (l.model_hit == 1 && int'(dc_way[lane]) != l.model_way))
+        fail($sformatf("lane %0d tag %0d: left with hit %0d way %0d, the table predicts hit %0d way %0d (set %0d)",
+                       lane, tag, dc_hit[lane], dc_way[lane], l.model_hit, l.model_way, l.va[11:6]));
+    end
     if (l.departures == 0) begin
       if (l.carry && latency == 4)
         fail($sformatf("lane %0d tag %0d: carry mispredict left without a replay", lane, tag));
@@ -912,6 +1154,12 @@ module ventnor_agu_tb;
       if (beaten == '0)
         fail($sformatf("tag %0d: port %0d load without carry did not leave four cycles after transfer, and no higher lane took a bank",
                        tag, l.port));
+      else if (l.model_hit == 0)
+        fail($sformatf("tag %0d: port %0d load that the table cannot predict did not leave four cycles after transfer",
+                       tag, l.port));
+      else if (l.model_hit == 1 && !beaten[l.model_way])
+        fail($sformatf("tag %0d: port %0d load predicted in way %0d was held back, but no higher lane took bank %0d (%03h)",
+                       tag, l.port, l.model_way, l.model_way, beaten));
       loads[tag].lost = 1'b1;
       loads[tag].beaten = beaten;
     end
@@ -949,6 +1197,10 @@ module ventnor_agu_tb;
     int way;
     int tag;
     load_t l;
+    bit learned;
+    bit doubtful;
+    learned = 1'b0;
+    doubtful = 1'b0;
     for (int lane = 0; lane < LOAD_PORTS; lane++) begin
       d = sent[lane][int'((cycle + 2) % 4)];
       vfy_valid[lane] = 1'b0;
@@ -970,6 +1222,7 @@ module ventnor_agu_tb;
       vfy_way_miss[lane] = way >= 0 && !(d.hit && int'(d.way) == way);
       if (way >= 0) vfy_way[lane] = 4'(way);
       else vfy_way[lane] = 4'(below(12));
+      if (vfy_way_miss[lane]) schedule_learning(lane, d, way, learned, doubtful);
       if (trace)
         $display("%0d report lane %0d tag %0d present %0d way_miss %0d way %0d",
                  cycle, lane, tag, vfy_present[lane], vfy_way_miss[lane], vfy_way[lane]);
@@ -1025,6 +1278,7 @@ module ventnor_agu_tb;
     dc_fill_way = go ? 4'(f.way) : 4'(below(16));
     dc_fill_vtag = go ? f.vtag : 36'(random64());
     if (!go) return;
+    schedule_table_write(cycle + 2, FILL_WRITE, f.set, f.way, f.vtag, -1, 1'b1);
     place_line(f.set, f.way, f.vtag);
     if (counting) expect_count[6]++;
   endtask
@@ -1123,6 +1377,14 @@ module ventnor_agu_tb;
         l.known_way = '0;
         l.lost = 1'b0;
         l.beaten = '0;
+        l.read_set = b[11:6] + op.disp[11:6];
+        l.looked_up = 1'b0;
+        l.seen_tags = '0;
+        l.seen_valid = '0;
+        l.seen_known = '0;
+        l.suppressed = -1;
+        l.model_hit = -1;
+        l.model_way = 0;
         loads[tag] = l;
         live[tag] = 1'b1;
         if (live_loads == 0) last_departure = cycle;
@@ -1323,7 +1585,7 @@ module ventnor_agu_tb;
 
   // Core reset and output checks in reset
   task automatic drive_core_reset();
-    if (core_reset_request > 0) begin
+    if (core_reset_request > 0 && (!rst_n || !axi_clk)) begin
       core_reset_request--;
       if (rst_n) $display("rst_n asserted in cycle %0d", cycle);
       rst_n = 1'b0;
@@ -1364,6 +1626,13 @@ module ventnor_agu_tb;
       // What the block did in this cycle
       previous_edge_rst_n = edge_rst_n;
       edge_rst_n = rst_n;
+
+      // Micro-tag table and bubbles in this cycle
+      follow_config();
+      apply_table_writes();
+      take_lookups();
+      predict_lookups();
+      check_bubbles();
       if (!edge_rst_n) begin
         check_reset_outputs(cycle > 2);
         last_departure = cycle;
@@ -2136,6 +2405,137 @@ module ventnor_agu_tb;
       check_counters(1'b0, 1'b1);
     endtask
 
+
+    // Counters after an rst_n, with nothing counted since it ended
+    static task reset_quietly();
+      core_reset_request = 4;
+      while (rst_n) @(posedge clk);
+      while (!rst_n) @(posedge clk);
+      wait_cycles(8);
+    endtask
+
+    // A line whose tag equals that of another under one hash select, since
+    // the hashes are linear over XOR
+    static function logic [35:0] alias_of(logic [35:0] vtag, logic [1:0] select);
+      logic [35:0] delta;
+      delta = 36'(random64());
+      delta[35:10] = delta[35:10] | 26'd1;
+      delta[9:0] = delta[9:0] ^ utag_hash(delta, select);
+      return vtag ^ delta;
+    endfunction
+
+    // Every set holds four page lines (one page per way) and eight random
+    // lines. Two pairs per set share a tag, and the higher line of each pair
+    // leaves the cache at once, so loads of the lower line see two matches.
+    static task fill_table(logic [1:0] select);
+      logic [35:0] page [4];
+      int low;
+      int high;
+      int hidden [$];
+      for (int p = 0; p < 4; p++) page[p] = 36'(random64());
+      for (int s = 0; s < SETS; s++) begin
+        for (int w = 0; w < WAYS; w++) line_valid[s][w] = 1'b0;
+        for (int w = 0; w < WAYS; w++) begin
+          line_vtag[s][w] = w < 4 ? page[w] : distinct_vtag(s, 1'b1);
+          line_valid[s][w] = 1'b1;
+          fill_line(s, w, line_vtag[s][w]);
+        end
+        for (int pair = 0; pair < 2; pair++) begin
+          low = 4 + below(7);
+          high = low + 1 + below(WAYS - 1 - low);
+          if (pair == 1) begin
+            low = below(WAYS - 1);
+            high = low + 1 + below(WAYS - 1 - low);
+          end
+          fill_line(s, high, alias_of(line_vtag[s][low], select));
+          hidden.push_back(s * WAYS + high);
+        end
+      end
+      while (fills.size() != 0 && !finished) @(posedge clk);
+      foreach (hidden[i]) line_valid[hidden[i] / WAYS][hidden[i] % WAYS] = 1'b0;
+      wait_cycles(4);
+    endtask
+
+    static task run_utag();
+      bus_rate = 50;
+
+      // rst_n clears counters that counted nothing in the cycles before it
+      for (int k = 0; k < 6; k++) begin
+        push_load(k % 4);
+      end
+      drain();
+      reset_quietly();
+      check_counters();
+
+      // Exact predictions under every hash select, at a rate that cannot freeze
+      for (int h = 0; h < 4; h++) begin
+        if (h == 0) write_register(FLUSH, 32'h0);
+        else set_ctrl({2'(h), 2'b11});
+        wait_cycles(4);
+        fill_table(2'(h));
+        start_traffic(WORKLOAD);
+        load_rate_knob = 20;
+        store_rate_knob = 20;
+        carry_permille = 60;
+        fill_traffic = 4;
+        wait_cycles(600);
+        write_register(FLUSH, 32'h0);
+        wait_cycles(600);
+        stop_traffic();
+        fill_traffic = 0;
+        drain();
+      end
+      check_counters(1'b0, 1'b0);
+      carry_permille = 20;
+
+      // All four ports on one bank fill the replay queue to the freeze
+      hot_way = 2;
+      start_traffic(WORKLOAD);
+      wait_cycles(400);
+      stop_traffic();
+      hot_way = -1;
+      drain();
+      check_counters(1'b0, 1'b1);
+
+      // A flush at full issue sends every load back as a way miss
+      warm_cache(WAYS, 1'b1);
+      start_traffic(WORKLOAD);
+      wait_cycles(300);
+      write_register(FLUSH, 32'h0);
+      wait_cycles(300);
+      stop_traffic();
+      drain();
+      check_counters();
+
+      // axi_rst_n in traffic leaves the counters alone
+      start_traffic(RANDOM);
+      load_rate_knob = 60;
+      wait_cycles(200);
+      axi_reset_request = 2;
+      wait_cycles(200);
+      stop_traffic();
+      drain();
+      check_counters();
+
+      // rst_n in traffic, then nothing: every counter reads zero
+      start_traffic(RANDOM);
+      load_rate_knob = 90;
+      wait_cycles(300);
+      core_reset_request = 4;
+      while (rst_n) @(posedge clk);
+      stop_traffic();
+      while (!rst_n) @(posedge clk);
+      wait_cycles(8);
+      check_counters();
+      for (int i = 0; i < 8; i++) expect_register(COUNTERS + 12'(4 * i), 32'h0);
+    endtask
+
+    static task push_load(int port);
+      bit found;
+      int id;
+      id = push_op(port, plain_op(pick_resident(found), 32'h0, 2'd3));
+    endtask
+
   endclass
 
   // Run control
@@ -2163,7 +2563,11 @@ module ventnor_agu_tb;
       for (int w = 0; w < WAYS; w++) begin
         line_valid[s][w] = 1'b0;
         line_vtag[s][w] = '0;
+        table_tag[s][w] = '0;
+        table_valid[s][w] = 1'b0;
+        table_known[s][w] = 1'b0;
       end
+    for (int i = 0; i < 16; i++) hash_at[i] = 2'd0;
     for (int t = 0; t < LOAD_TAGS; t++) begin
       live[t] = 1'b0;
       tag_history[t] = 0;
@@ -2195,7 +2599,10 @@ module ventnor_agu_tb;
     repeat (2) @(posedge clk);
 
     case (test)
-      "directed": Sequencer::run_directed();
+      "directed": begin
+        Sequencer::run_directed();
+        Sequencer::run_utag();
+      end
       "random": Sequencer::run_random(seed);
       "reset_core": Sequencer::run_reset_core();
       "reset_axi": Sequencer::run_reset_axi();
@@ -2205,6 +2612,7 @@ module ventnor_agu_tb;
       "fault_carry": Sequencer::run_fault_carry();
       "murphi": Sequencer::run_murphi();
       "workload": Sequencer::run_workload();
+      "utag": Sequencer::run_utag();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
