@@ -6,7 +6,8 @@ The plan was reviewed before any design work by engineers who had no part in it.
 They worked concrete cases through it and reported only faults that they could
 show. The first table keeps those findings. A second review of the revised
 replay pipeline found the cases in the second table, and the third table keeps
-the design faults that verification found later.
+the design faults that verification found later. The fourth table keeps the
+review of the architecture as changed after verification.
 
 The Result column names the run that covers each finding. The testbench runs
 are the eleven ``test=`` runs of ``tb/ventnor_agu_tb.sv``, and all of them pass
@@ -217,3 +218,89 @@ Found in verification
        takes it. The pointer advances with each bubble scheduled.
      - Drain check at the end of every testbench run
      - All eleven bench runs pass
+
+Review of the changed architecture
+==================================
+
+The changes after verification (bubbles from the count, the head asking at stage
+R, replay copies and their cancel, 21 verify places with registered reports, the
+suppression rule, the operand select in the transfer cycle, freeze and skid, and
+register and reset timing) were reviewed in the same way. Reviewers with no part
+in the change read only the requirements, Ventnor-AGU specification and
+Ventnor-AGU interface, worked cases cycle by cycle, and reported only faults
+they could show. They checked and found sound the queue and verify bounds, the
+bound q + a + m <= 32 at ``RQ_DEPTH`` 16 that rules out a deadlock on a full
+queue, the bubble count and the copy cancel, the suppression timing, the counter
+timing example, and the pin counts and figures of the worked example.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - C1
+     - medium
+     - A way-known head waited without bound while single loads to its bank
+       (a polling loop) kept winning. Lanes always win over the head, the
+       queue held one entry and nothing froze.
+     - A limit of the base revision, stated at the ports. The second
+       functional ECO bounds the wait, and the specification defines the loss
+       that its counter counts.
+     - Bench case of the second ECO with a polling loop on the head's bank
+     - planned
+   * - C2
+     - medium
+     - The ports did not say what ``predict_enable`` = 0 does to replays. A
+       way-known head still leaves with hit 1, so a load to a present line
+       leaves twice and the rate falls to about one load a cycle.
+     - Stated at the ports, with the rate marked as an unmeasured estimate.
+     - ``test=directed`` for a first pass with prediction off, bench case of
+       the two trips
+     - First pass checked by ``test=directed``, two trips planned
+   * - C3
+     - medium
+     - Reports and fills presented around ``rst_n`` had no stated outcome.
+     - The rule is stated with its sampling edge. Reset drops every load that
+       waits for a report and its report is ignored, and a fill is lost when
+       either of its edges samples ``rst_n`` low.
+     - ``test=reset_core``, with fills and reports added in the reset cycles
+     - planned
+   * - C4
+     - low
+     - A way-miss report or fill with way 12 to 15 had no stated outcome for
+       the replayed load.
+     - Ways 0 to 11 are a requirement on the cache. The block's response to an
+       illegal way is stated as well.
+     - Bench case with an illegal way
+     - planned
+   * - C5
+     - low
+     - Counted from the transfer cycle *t*, the five-cycle limit allows cycle
+       *t+5* at the strictest reading, so the stated reserve of two stages
+       held only when counting from the transfer edge.
+     - Both readings are stated and the stricter one is kept, a reserve of one
+       stage.
+     - ``test=directed``, which checks that a load alone leaves four cycles
+       after its transfer
+     - ``test=directed`` passes
+   * - C6
+     - low
+     - Reserved ``src`` codes 13 to 15 were "taken as 0", which could mean
+       source 0 or a zero operand.
+     - Stated once, at the ports. They select the register-read operand, as 0
+       does.
+     - ``test=directed``, codes 13 to 15
+     - ``test=directed`` passes
+   * - C7
+     - low
+     - The block claimed the whole 3% IR-drop limit, although the core grid's
+       drop adds to its own.
+     - The block takes 2% (12.6 mV at 0.63 V) and the core grid 1%. The
+       block's sign-off holds its own drop to 2%.
+     - Static IR drop in sign-off at 2%
+     - planned

@@ -83,10 +83,22 @@ the pins.
 Power
 =====
 
-The block's supply pins are on its M6 straps. The block keeps its own static
-drop within 3% per rail, measured from those pins, with each micro-tag macro
-taken at 1.5 mW. The core's grid adds its own drop from the bumps to those pins,
-and the two add, so the core must budget its share on top of the block's 3%.
+The block's supply pins are on its M6 straps. The static drop limit of 3% per
+rail covers the whole path from the bumps to the cells, and the block sits one
+level inside the core, so the core's grid drop and the block's own drop add. We
+share the limit out between the two levels.
+
+==========  =====  =====================================
+Level       Share  Drop at 0.63 V (SS)
+==========  =====  =====================================
+Block       2%     12.6 mV, from the M6 supply pins
+Core grid   1%     6.3 mV, from the bumps to those pins
+Total       3%     18.9 mV
+==========  =====  =====================================
+
+The block's sign-off holds its own drop to 2% per rail, with each micro-tag
+macro taken at 1.5 mW. The core must keep its grid within 1% at the block's
+supply pins.
 
 Scan
 ====

@@ -181,7 +181,7 @@ src          Operand
 0            ``iss_P_base`` or ``iss_P_index`` in the transfer cycle
 1 to 12      Bus src-1, the last value it carried with valid high in or
              before the cycle before the transfer
-13 to 15     Reserved, taken as 0
+13 to 15     Reserved. They select the register-read operand, as 0 does.
 ===========  ==============================================================
 
 For example, if ``rbus3_valid`` is high in cycles 20 and 22 and low in 21, a load
@@ -222,12 +222,27 @@ Predicted way          hit 1, way, one-hot bank, after arbitration
 
 A load that loses arbitration or whose predicted set was wrong leaves later as a
 replay with the same addr, tag and size. How replays leave is described in
-Ventnor-AGU specification, Bank arbitration and replay. Every load that
-transferred leaves at least once unless a reset drops it, and a load leaves
-again only after a report of a way miss. A replay may leave on any lane and is
-reported on that lane. At the edge that ends a frozen cycle only the replay head
-can leave, on lane 0, so ``dc_ld1_valid`` to ``dc_ld3_valid`` are low in the
-cycle after every frozen cycle.
+Ventnor-AGU specification, Bank arbitration and replay. A load leaves again only
+after a report of a way miss. A replay may leave on any lane and is reported on
+that lane. At the edge that ends a frozen cycle only the replay head can leave,
+on lane 0, so ``dc_ld1_valid`` to ``dc_ld3_valid`` are low in the cycle after
+every frozen cycle.
+
+Every load that transferred leaves at least once unless a reset drops it, but
+in the base revision the block sets no bound on how long a way-known replay head
+waits. The head leaves in a running cycle in which no lane wins its bank and
+some lane's own load does not leave, or in a frozen cycle in which a verify
+place is free. Lanes always win over the head. A stream of loads that wins the head's bank in every cycle,
+such as a polling loop, therefore delays the head until the stream pauses, at
+the latest when the core runs out of load queue tags. The queue then holds one
+entry and nothing freezes. The second functional ECO bounds this wait.
+
+With ``predict_enable`` at 0 every lookup gives no hit, for first passes and
+replay copies alike. A way-known head makes no lookup, so it still leaves with
+hit 1 and its way. A load whose line is present therefore leaves twice, first
+with hit 0 and then from the queue with the way that its report gave. The queue
+serves one entry a cycle at most, so the load rate falls to about one load a
+cycle. This figure is an estimate and was not measured.
 
 While ``dc_ldN_valid`` is low, the other ``dc_ldN`` outputs hold the values of
 the lane's last departure. They are zero after reset.
@@ -252,23 +267,29 @@ valid  present  way_miss  Action for a load without fault
 =====  =======  ========  ===================================================
 
 The cache must raise ``way_miss`` with ``present`` when the load had hit 0 or
-named another way, so that the last row covers both cases. Reports are acted on
-in frozen cycles too.
+named another way, so that the last row covers both cases. ``dc_vfyN_way`` must
+be 0 to 11 whenever ``dc_vfyN_present`` is high. Reports are acted on in frozen
+cycles too.
 
 Fills
 =====
 
 A fill presented in cycle *t* is registered at edge *t+1* and written at edge
-*t+2*, with the tag hashed by the hash select of cycle *t+1*. A fill with
-``dc_fill_way`` 12 to 15 writes no tag and sets no valid bit, and neither does
-the learning write of a report with ``dc_vfyN_way`` 12 to 15. Such a write still
-takes the write port at its edge, so it suppresses the lookups of its set like
-any other. A lookup sees it
+*t+2*, with the tag hashed by the hash select of cycle *t+1*. A lookup sees it
 when the lookup's read address is captured at edge *t+3* or later. Without a
 freeze, that is a first-pass load that transfers in cycle *t+1* or later, or a
 replay copy that enters stage B at edge *t+2* or later. A lookup of the same set
 captured at edge *t+2* is suppressed and gives hit 0. A fill is presented for one
-cycle, and the block takes one fill per cycle.
+cycle, and the block takes one fill per cycle. ``dc_fill_way`` must be 0 to 11
+whenever ``dc_fill_valid`` is high.
+
+A way of 12 to 15 on ``dc_fill_way``, or on ``dc_vfyN_way`` with present high,
+is illegal, but the block still responds in a defined way. The fill or learning
+write writes no tag and sets no valid bit. It still takes the write port at its
+edge, so it suppresses the lookups of its set, and a learning write for a load
+that had hit 1 still clears the valid bit of its predicted way. A way-missed load
+with such a way enters the replay queue with it and leaves later with hit 1,
+that way and bank 0.
 
 Store queue
 ===========
@@ -364,6 +385,14 @@ the issue links are not ready and the ``dc_`` and ``sq_`` valids are low. A
 transfer made in the last cycle before that first low edge is dropped with the
 other loads and stores in flight. ``ready`` is high again in the first cycle
 after ``rst_n`` is sampled high, and a transfer in that cycle is taken.
+
+A report or fill presented in cycle *c* is taken only if ``rst_n`` is sampled
+high at the edge that ends *c*. Reset drops every load that waits for a report,
+and a report for such a load is ignored, also when it arrives after reset ends.
+A fill is also lost when ``rst_n`` is sampled low at its write edge, because the
+valid bits clear at every such edge. The result-bus capture registers have no
+reset and go on capturing through it, so the first loads after reset can select
+a bus value carried while ``rst_n`` was low.
 
 ``rst_n`` must be held low for at least two ``clk`` cycles, and the first edge
 that samples it low and the first edge that samples it high must both be

@@ -66,11 +66,14 @@ R      *t+3*    Bank arbitration, output register or replay queue
 =====  =======  ==========================================================
 
 The output register is loaded at edge *t+4*, so ``dc_ldN_valid`` is high in
-cycle *t+4*. The address leaves at the third edge after the transfer edge, two
-cycles inside the five-cycle limit. We keep those two cycles in reserve and spend
-them only if a timing report needs them. Stores run stages I and B, then two
-plain delay stages, so ``sq_stS_valid`` is also high in cycle *t+4* and both
-queues see one latency.
+cycle *t+4*. The requirement lets the address leave at most five cycles after
+issue, and it can be read two ways. Counted from the transfer cycle *t*, the
+strictest reading wants ``dc_ldN_valid`` high by cycle *t+5*, which leaves one
+stage in reserve. Counted from the transfer edge *t+1*, the address leaves at
+the third edge after it and two stages are left. We hold to the stricter
+reading, so the reserve is one stage, and we spend it only if a timing report
+needs it. Stores run stages I and B, then two plain delay stages, so
+``sq_stS_valid`` is also high in cycle *t+4* and both queues see one latency.
 
 The canonical check compares VA[63:47], the last bits of the sum to settle. We
 register VA[63:48] at the end of stage B (16 flops per port) and make the
@@ -331,6 +334,15 @@ because a way-known head could leave only on the lane of a bank loser or a
 carry mispredict, and there were too few of those to drain the queue. With
 bubbles scheduled from the count, the model gives 3.46 loads a cycle with no
 frozen cycles. The price is one issue slot for every bubble taken.
+
+Lanes always win over the head, so a way-known head can wait as long as new
+loads keep winning its bank, for example in a polling loop. What the ports see
+then is given in Ventnor-AGU interface, Load requests. We accept this limit in
+the base revision. The second functional ECO bounds the wait with a three-bit
+counter of the head's losses, and after eight losses in a row it masks new issue
+to the head's bank for one cycle. A loss is a running cycle in which the head is
+way-known, has no copy in flight, asks at stage R and does not leave. A cycle in
+which the head asks but finds no free lane is therefore a loss too.
 
 Replay copies
 -------------
@@ -645,8 +657,9 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails and M5 and M6 straps, and the block's supply pins
-are on the M6 straps. Static drop must stay within 3% per rail, which is
-18.9 mV at the 0.63 V of the slow corner. Each macro is taken at 1.5 mW, or
+are on the M6 straps. The block's static drop, measured from those pins, must
+stay within its share of the 3% limit per rail, which Ventnor-AGU integration
+notes, Power gives. Each macro is taken at 1.5 mW, or
 2.4 mA at 0.63 V, so the eight macros draw about 19 mA. The straps over the
 macro row carry that current in addition to the logic.
 
