@@ -25,9 +25,10 @@ COMMON := flow/setup.tcl
 SDC := constraints/$(DESIGN).func.sdc
 FLOORPLAN_INPUTS := $(COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(SDC)
 GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
-PLACE_INPUTS := $(COMMON) flow/place.tcl $(SDC)
+PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
-.PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
+	ci function test model
 
 all: place
 
@@ -41,6 +42,7 @@ $(BUILD)/1_synth.hash: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json lists none"; exit 1; }
 	$(call update_hash,$(COMMON) flow/synth.tcl $(RTL_FILES))
 
+# ABC writes its scratch files under TMPDIR
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 	TMPDIR=/tmp RTL_FILES="$(RTL_FILES)" yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
 	@grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/1_synth.stat | head -1
@@ -59,8 +61,8 @@ $(BUILD)/3_1_global_place.hash: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.hash
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
-# Setup repair and detailed placement
-$(BUILD)/3_place.hash: $(BUILD)/3_1_global_place.odb FORCE
+# Timing-driven placement, setup repair and detailed placement
+$(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb FORCE
 	$(call update_hash,$< $(PLACE_INPUTS))
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
@@ -70,7 +72,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 images: $(REPORTS)/3_place.png
 
 $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/images.tcl
-	xvfb-run -a openroad -no_init -no_settings -gui flow/images.tcl 2>&1 | tee $(LOGS)/images.log
+	timeout 600 xvfb-run -a openroad -no_init -no_settings -exit -gui flow/images.tcl 2>&1 | tee $(LOGS)/images.log
 	@test -s $@
 
 # CI: through global placement, then the floorplan check and early sign-off
@@ -85,6 +87,29 @@ early: $(BUILD)/3_1_global_place.odb
 ci-flow: global_place
 	$(MAKE) check-floorplan
 	$(MAKE) early
+
+# Function checks: lock, design, bench, coverage and mutants in sign-off
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# The project's own tests
+test:
+	tests/xcheck/run.sh
+	tests/load_rate/run.sh
+
+# Protocol models, outside CI
+model:
+	model/murphi/run.sh
+	python3 model/load_rate.py
+
+# CI: the function checks beside the flow to global placement
+ci:
+	@mkdir -p build
+	$(MAKE) function > build/ci_function.log 2>&1 & function_job=$$!; \
+	$(MAKE) ci-flow test; flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	tail -n 3 build/ci_function.log; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -18,7 +18,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 # Scan enable
 # Held low in functional sign-off. The flow leaves it free so that shift
 # paths are repaired for hold together with the functional ones.
-if {![info exists ::flow_scan_free]} {
+if {[info exists ::flow_scan_free]} {
+    # scan_en switches only between shift and capture, under the 10 ns shift
+    # clock, so its paths in the flow get nine core cycles.
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold -end 8 -from [get_ports scan_en]
+} else {
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -30,9 +30,9 @@ set axi_clock [at_mean_arrival axi_clk]
 
 # Scan pins
 # The tester drives and strobes them 4 ns from the clock edge.
-set_input_delay {*}$core_clock -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -max 5000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_clock -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$core_clock -max 5000 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out[*]]
 
 # Functional ports keep their functional budgets

@@ -96,9 +96,10 @@ Core grid   1%     6.3 mV, from the bumps to those pins
 Total       3%     18.9 mV
 ==========  =====  =====================================
 
-The block's sign-off holds its own drop to 2% per rail, with each micro-tag
-macro taken at 1.5 mW. The core must keep its grid within 1% at the block's
-supply pins.
+The sign-off command holds the block to the specification's 3% per rail, with
+each micro-tag macro taken at 1.5 mW, and the project's own check holds the
+drop that sign-off measures to the block's 2% share. The core must keep its grid
+within 1% at the block's supply pins.
 
 Scan
 ====

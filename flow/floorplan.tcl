@@ -1,4 +1,4 @@
-# Ventnor-AGU floorplan: outline, macros, M7 reservation, taps, grid, pins, scan flops
+# Ventnor-AGU floorplan
 
 source flow/setup.tcl
 source flow/scan.tcl
@@ -71,12 +71,15 @@ foreach port $issue_order {
 }
 
 # Micro-tag macros
-# Pairs go along the south edge, lane n under iss_ldn. Macro 0 (ways 0 to 5)
-# is mirrored so that both pin edges face the channel that holds the lane's
-# compare and hit encode. The sort keeps the RTL's lane and macro order.
+# Pairs go along the south edge, lane n under iss_ldn. The west macro of a
+# pair is mirrored so that both pin edges face the channel that holds the
+# lane's compare and hit encode. Sorting by name keeps the RTL's lane order.
+# Rows stop 1.08 um short of a macro on every side, which leaves room for pin
+# access and hold buffers at the channel edge.
 set macro_width 8.36
 set channel_width 10.0
 set site_width 0.054
+set keep_out 1.08
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
@@ -88,6 +91,7 @@ if {[llength $macros] != 8} {
     error "expected 8 $macro_master instances, found [llength $macros]"
 }
 set pair_spans {}
+set previous_east [expr {$core_x0 - $keep_out}]
 foreach lane {0 1 2 3} {
     lassign [dict get $issue_span ld$lane] x0 x1
     set centre [expr {($x0 + $x1) / 2.0}]
@@ -97,8 +101,13 @@ foreach lane {0 1 2 3} {
         -location [list $west_x $core_y0] -orientation MY
     place_macro -macro_name [lindex $macros [expr {2 * $lane + 1}]] \
         -location [list $east_x $core_y0] -orientation R0
-    lappend pair_spans [list $west_x [expr {$east_x + $macro_width}]]
-    puts "lane $lane: [lindex $macros [expr {2 * $lane}]] MY at $west_x, [lindex $macros [expr {2 * $lane + 1}]] R0 at $east_x"
+    if {$west_x - $previous_east < 2 * $keep_out} {
+        error "the core is too narrow for the macro pairs under the load ports"
+    }
+    set previous_east [expr {$east_x + $macro_width}]
+    lappend pair_spans [list $west_x $previous_east]
+    puts [format "lane %d: %s MY at %.3f, %s R0 at %.3f um" $lane \
+        [lindex $macros [expr {2 * $lane}]] $west_x [lindex $macros [expr {2 * $lane + 1}]] $east_x]
 }
 foreach name $macros {
     [$block findInst $name] setPlacementStatus FIRM
@@ -120,9 +129,6 @@ foreach x [$m7_grid getGridX] {
 }
 
 # Taps and macro keep-outs
-# Rows stop 1.08 um short of a macro on every side, which leaves room for
-# pin access and hold buffers at the channel edge.
-set keep_out 1.08
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $keep_out -halo_width_y $keep_out
 
@@ -330,5 +336,5 @@ if {$unplaced > 0} {
     error "$unplaced pins have no place"
 }
 
-report_stage 2_floorplan
+report_stage 2_floorplan 0
 write_db $build_dir/2_floorplan.odb

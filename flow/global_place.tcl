@@ -1,24 +1,27 @@
-# Ventnor-AGU global placement with scan stitching, as far as CI goes
+# Ventnor-AGU global placement for CI
 
 source flow/setup.tcl
 source flow/scan.tcl
 load_stage $build_dir/2_floorplan.odb
-file mkdir $build_dir/reports
 
 # Global placement
+# Wirelength only, to keep CI short. The timing-driven pass follows in the
+# placement stage.
 set place_density 0.60
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -density $place_density
 
 # Scan chains
 stitch_scan_chains
 
 # Electrical repair and legal placement
 repair_tie_fanout $tie_low_cell/L
-repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout $tie_high_cell/H
+estimate_parasitics -placement
 repair_design
 global_connect
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 # Checks and reports
 check_stage

@@ -50,6 +50,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 # Cell choices
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_low_cell TIELOx1_ASAP7_75t_L
+set tie_high_cell TIEHIx1_ASAP7_75t_L
 set site_name asap7sc7p5t
 
 # Routing layers
@@ -57,8 +58,7 @@ set min_routing_layer M2
 set min_clock_layer M4
 set max_routing_layer M7
 
-# Timing run settings
-set clock_period_ps 1111
+# Threads, fixed so that runs repeat
 set thread_count 8
 
 # Read LEF and Liberty for both corners
@@ -137,8 +137,9 @@ proc check_stage {} {
     check_power_grid -net VSS
 }
 
-# Stage report: area, flavours, slack at SS and FF, worst setup paths
-proc report_stage {name} {
+# Stage report: area and flavours, then slack at SS and FF and the worst
+# setup paths once the cells are placed
+proc report_stage {name {timing 1}} {
     global build_dir
     file mkdir $build_dir/reports
     set file $build_dir/reports/$name.rpt
@@ -154,14 +155,17 @@ proc report_stage {name} {
             incr slvt
         }
     }
-    set flavour "placed cells $cells, SLVT [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]%"
+    set flavour "cells $cells, SLVT [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]%"
     puts "$name: $flavour"
     set report [open $file a]
     puts $report $flavour
     close $report
+    tee -append -file $file {report_design_area}
+    if {!$timing} {
+        return
+    }
 
     foreach command {
-        {report_design_area}
         {report_worst_slack -max -digits 1}
         {report_tns -max -digits 1}
         {report_worst_slack -min -digits 1}

@@ -20,9 +20,10 @@ read_slang --top $design --blackboxed-module $macro_master {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Generic synthesis
-# Adders stay generic so that ABC maps them for delay. The platform's
-# FAx1/HAxp5 map is slower here.
-synth -flatten -top $design -noabc
+# Carry chains become Han-Carlson prefix trees, and ABC maps the rest for
+# delay. The platform's FAx1/HAxp5 adder map is slower here, so it is left
+# out, and the default ripple chain misses the clock by far.
+synth -flatten -top $design -noabc -extra-map +/choices/han-carlson.v
 opt -purge
 
 # Register names
@@ -36,6 +37,7 @@ dfflibmap -liberty [lindex $lvt_libs end] {*}$dont_use_args
 opt
 
 # Logic, mapped for delay at the core clock
+set clock_period_ps 1111
 set constraint_file $build_dir/abc.constr
 set constraint [open $constraint_file w]
 puts $constraint "set_driving_cell BUFx4_ASAP7_75t_L"
@@ -51,7 +53,7 @@ splitnets
 opt_clean -purge
 
 # Ties and pass-through buffers
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell $tie_low_cell L
+hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # Checks and reports

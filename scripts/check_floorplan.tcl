@@ -120,6 +120,37 @@ judge [expr {$misplaced == 0}] "every port has one pin on its edge ($misplaced o
 judge [expr {$wrong_layer == 0}] "pin layers follow the edge ($wrong_layer off)"
 judge [expr {$supply_pins > 0}] "supply pins lie on the M6 straps ($supply_pins shapes)"
 
+set edge_supply {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set near [expr {round(1.0 * $dbu)}]
+            if {[$box xMin] < [$die xMin] + $near || [$box xMax] > [$die xMax] - $near
+                    || [$box yMin] < [$die yMin] + $near || [$box yMax] > [$die yMax] - $near} {
+                lappend edge_supply [list [[$box getTechLayer] getName] [corners $box]]
+            }
+        }
+    }
+}
+set shorted 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            foreach supply $edge_supply {
+                if {[lindex $supply 0] eq $layer && [overlaps [corners $box] [lindex $supply 1]]} {
+                    puts "  [$bterm getName] touches a supply shape on $layer"
+                    incr shorted
+                }
+            }
+        }
+    }
+}
+judge [expr {$shorted == 0}] "no signal pin touches a supply shape ($shorted)"
+
 set repeats 0
 set previous ""
 foreach entry [lsort -integer -index 0 $north_pins] {
