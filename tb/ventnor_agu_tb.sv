@@ -467,6 +467,21 @@ module ventnor_agu_tb;
   store_t stores [$];
 
   departure_t sent [LOAD_PORTS][4];
+
+  // Output fields as the last departure left them, zero after reset
+  typedef struct packed {
+    logic [47:0] addr;
+    logic [3:0]  way;
+    logic [11:0] bank;
+    logic        hit;
+    logic [6:0]  tag;
+    logic [1:0]  size;
+    logic [1:0]  fault;
+  } lane_fields_t;
+
+  lane_fields_t lane_held [LOAD_PORTS];
+  logic [1:0]   store_fault_held [2];
+  bit           held_known = 1'b0;
   logic [3:0] ready_at [64];
 
   // Loads that the block may hold, for the freeze bound
@@ -1013,6 +1028,33 @@ module ventnor_agu_tb;
       end
     end else if (held != 0) begin
       bubble_known = 1'b0;
+    end
+  endtask
+
+  // While a valid is low the lane keeps the fields of its last departure,
+  // and a store port keeps its last fault flags
+  task automatic check_held_outputs();
+    lane_fields_t now;
+    if (!edge_rst_n) begin
+      for (int lane = 0; lane < LOAD_PORTS; lane++) lane_held[lane] = '0;
+      for (int port = 0; port < 2; port++) store_fault_held[port] = 2'b00;
+      held_known = 1'b1;
+      return;
+    end
+    if (!held_known) return;
+    for (int lane = 0; lane < LOAD_PORTS; lane++) begin
+      now = {dc_addr[lane], dc_way[lane], dc_bank[lane], dc_hit[lane], dc_tag[lane], dc_size[lane], dc_fault[lane]};
+      if (dc_valid[lane] === 1'b1) lane_held[lane] = now;
+      else if (now !== lane_held[lane])
+        fail($sformatf("dc_ld%0d changed while valid was low: addr %012h way %0d bank %03h hit %0d tag %0d size %0d fault %0d, held addr %012h way %0d bank %03h hit %0d tag %0d size %0d fault %0d",
+                       lane, now.addr, now.way, now.bank, now.hit, now.tag, now.size, now.fault,
+                       lane_held[lane].addr, lane_held[lane].way, lane_held[lane].bank, lane_held[lane].hit,
+                       lane_held[lane].tag, lane_held[lane].size, lane_held[lane].fault));
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (sq_valid[port] === 1'b1) store_fault_held[port] = sq_fault[port];
+      else if (sq_fault[port] !== store_fault_held[port])
+        fail($sformatf("sq_st%0d_fault %0d while valid was low, held %0d", port, sq_fault[port], store_fault_held[port]));
     end
   endtask
 
@@ -1633,6 +1675,7 @@ module ventnor_agu_tb;
       take_lookups();
       predict_lookups();
       check_bubbles();
+      check_held_outputs();
       if (!edge_rst_n) begin
         check_reset_outputs(cycle > 2);
         last_departure = cycle;
@@ -2040,6 +2083,34 @@ module ventnor_agu_tb;
         id = push_op((k + 1 + k / 4) % 4, other);
         drain();
         expect_count[2]++;
+      end
+
+      // A carry mispredict that hits at its predicted set asks for no bank,
+      // so a lane below it in the order leaves with that bank
+      for (int k = 0; k < 4; k++) begin
+        int set;
+        int way;
+        int lane;
+        logic [35:0] predicted_line;
+        logic [35:0] other_line;
+        set = 50 + 2 * k;
+        way = 8 + k;
+        lane = (k + 1 + k / 2) % 4;
+        predicted_line = distinct_vtag(set, 1'b1);
+        other_line = distinct_vtag(set - 16, 1'b1);
+        fill_line(set, way, predicted_line);
+        fill_line(set - 16, way, other_line);
+        wait_fills();
+        at = cycle + 6;
+        at = at + (k - (at + 3 - priority_zero) % 4 + 4) % 4;
+        op = plain_op(line_address(predicted_line, set + 1) + 64'h8, 32'h30, 2'd3);
+        op.at_cycle = at;
+        other = expecting(plain_op(line_address(other_line, set - 16) + 64'h10, 32'h0, 2'd3), 1, way, 4, lane);
+        other.at_cycle = at;
+        if (!ranks_above(lane, k, at + 3)) fail($sformatf("carry case: lane %0d does not rank above lane %0d", k, lane));
+        id = push_op(k, op);
+        id = push_op(lane, other);
+        drain();
       end
 
       // Stores of each kind
@@ -2506,6 +2577,22 @@ module ventnor_agu_tb;
       stop_traffic();
       drain();
       check_counters();
+
+      // Hot banks, flushes and carry mispredicts hold the queue at the freeze
+      // and keep the way-miss FIFO deep, so both arrays wrap many times
+      carry_permille = 250;
+      for (int round = 0; round < 4; round++) begin
+        hot_way = 3 * round + 1;
+        start_traffic(WORKLOAD);
+        wait_cycles(200);
+        write_register(FLUSH, 32'h0);
+        wait_cycles(300);
+      end
+      stop_traffic();
+      hot_way = -1;
+      carry_permille = 20;
+      drain();
+      check_counters(1'b0, 1'b1);
 
       // axi_rst_n in traffic leaves the counters alone
       start_traffic(RANDOM);
