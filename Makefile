@@ -28,7 +28,7 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function test model
+	ci function test model doc-images
 
 all: place
 
@@ -74,6 +74,12 @@ images: $(REPORTS)/3_place.png
 $(REPORTS)/3_place.png: $(BUILD)/3_place.odb flow/images.tcl
 	timeout 600 xvfb-run -a openroad -no_init -no_settings -exit -gui flow/images.tcl 2>&1 | tee $(LOGS)/images.log
 	@test -s $@
+
+# Pictures for the README, copied from the latest placement
+doc-images: images
+	mkdir -p doc/images
+	cp $(REPORTS)/3_place.png doc/images/placed.png
+	cp $(REPORTS)/3_place_rudy.png doc/images/placed_rudy.png
 
 # CI: through global placement, then the floorplan check and early sign-off
 CHECK_DB ?= $(BUILD)/3_1_global_place.odb

@@ -1,0 +1,78 @@
+====
+Runs
+====
+
+Every implementation run that decided something is listed here, failed ones
+too. Slack is at the SS corner (setup) and the FF corner (hold) with 5% OCV and
+the specification's uncertainty, from the flow's own timer. Until the clock
+tree is built all clocks are ideal, so these are not sign-off figures. Cells
+count every placed instance except taps, endcaps and fill. The records after
+the table give the tool's lines and what followed.
+
+Runs P1 to P3 were made on working copies of the flow scripts before they were
+first committed in 44b47c1, on the RTL of that time, so no single commit
+reproduces them. P4 is the committed flow on the committed RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - P1
+     - d9f8371, working copy
+     - Synthesis with the default adder map
+     - about -940
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - P2
+     - a5673af, working copy
+     - Placement with repair only, ``RQ_DEPTH`` 32
+     - -57.3
+     - -966
+     - -9.6
+     - n/a
+     - n/a
+     - 50,906
+     - 9,976
+   * - P3
+     - f23893e, working copy
+     - Timing-driven placement, ``RQ_DEPTH`` 32
+     - +0.9
+     - 0
+     - -9.6
+     - 0
+     - n/a
+     - 49,696
+     - n/a
+   * - P4
+     - 6127fec, 44b47c1
+     - Timing-driven placement, ``RQ_DEPTH`` 16
+     - +4.2
+     - 0
+     - -9.6
+     - 0
+     - n/a
+     - 47,414
+     - 9,268
+
+Hold is not repaired before the clock tree, so the hold column only records
+where it starts. Overflow is from a global route of the placed database. Area
+is the cell area that the placer reports, macros included.
+
+Records:
+
+- `P1, the adder map <p1_adder_map.rst>`_
+- `P2, placement with repair only <p2_repair_only.rst>`_
+- `P3 and P4, timing-driven placement <p4_placement_rq16.rst>`_
