@@ -590,9 +590,12 @@ Core at 45%              8,173 / 0.45                     18,160
 
 We rounded this to a core of 191 x 96 um (18,336 um2). The first synthesis at
 ``RQ_DEPTH`` 16 gave 8,414 um2 with the macros, 3% above the estimate (see
-Sizes). Until RTL freeze the floorplan script sizes the core from the netlist,
-after the scan flops are swapped in, so that cells and macros fill 45% of it.
-The outline is fixed at RTL freeze.
+Sizes). Until RTL freeze the floorplan script sized the core from the netlist,
+after the scan flops were swapped in, so that cells and macros filled 45% of it.
+At RTL freeze that gave 373 rows of 0.27 um, and the outline is now fixed at a
+core of 201.42 x 100.71 um (20,285 um2) inside a die of 205.74 x 105.03 um, with
+a 2.16 um margin on every side. The scan flops are larger than the plain ones,
+so the core came out above the first estimate.
 
 Data flow and placement
 -----------------------

@@ -12,21 +12,9 @@ read_constraints
 swap_scan_flops
 
 # Outline
-# Twice as wide as tall. Until RTL freeze the height follows the netlist, so
-# that cells, scan flops and macros fill 45% of the core. At freeze the
-# height printed below is written in here.
-set core_height ""
-set row_height 0.27
-if {$core_height eq ""} {
-    set dbu [[ord::get_db_block] getDefUnits]
-    set area 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    set core_height [expr {ceil(sqrt($area / 0.45 / 2) / $row_height) * $row_height}]
-}
-puts "core height [format %.2f $core_height] um"
+# Twice as wide as tall, fixed at RTL freeze. The frozen netlist with its scan
+# flops and macros filled 45% of this core: 373 rows of 0.27 um.
+set core_height 100.71
 set core_width [expr {2 * $core_height}]
 set core_margin 2.16
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -15,6 +15,12 @@ sdc = ["constraints/ventnor_agu.func.sdc"]
 name = "shift"
 sdc = ["constraints/ventnor_agu.shift.sdc"]
 
+# Only CTRL stores write data, in its low byte
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "CTRL keeps bits 3:0 under wstrb[0]; FLUSH and counter writes act whatever their data and strobes"
+
 # The platform's model has the wrong ports
 [[macro]]
 name = "fakeregfile_64x64"

@@ -64,4 +64,11 @@ ImageMagick's `convert` for the pictures.
   48,000 of the requirements. The project holds itself to the requirements' figure.
 - The block takes 2% of the 3% IR-drop limit, the core grid the rest
   ([doc/integration.rst](doc/integration.rst)).
-- RTL freeze has not been declared, so the outline is still derived from the netlist.
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit 6127fec (no file under `rtl/` has changed
+after it): 47,623 cells after synthesis and 47,414 placed, `RQ_DEPTH` 16. The outline
+is fixed from that netlist at 45% utilization: die 205.74 x 105.03 um, core
+201.42 x 100.71 um (373 rows), twice as wide as tall. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in runs/.
