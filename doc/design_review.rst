@@ -258,26 +258,27 @@ timing example, and the pin counts and figures of the worked example.
      - The ports did not say what ``predict_enable`` = 0 does to replays. A
        way-known head still leaves with hit 1, so a load to a present line
        leaves twice and the rate falls to about one load a cycle.
-     - Stated at the ports, with the rate marked as an unmeasured estimate.
-     - ``test=directed`` for a first pass with prediction off, bench case of
-       the two trips
-     - First pass checked by ``test=directed``, two trips planned
+     - Stated at the ports, with the rate measured by the testbench.
+     - ``test=directed`` for both trips of one load, ``test=flush_hash`` for
+       the rate with prediction off
+     - Both pass, 0.930 loads a cycle with prediction off
    * - C3
      - medium
      - Reports and fills presented around ``rst_n`` had no stated outcome.
      - The rule is stated with its sampling edge. Reset drops every load that
        waits for a report and its report is ignored, and a fill is lost when
        either of its edges samples ``rst_n`` low.
-     - ``test=reset_core``, with fills and reports added in the reset cycles
-     - planned
+     - ``test=reset_core``, with a fill in every cycle around a two-cycle
+       reset and reports of dropped loads in the reset cycles
+     - ``test=reset_core`` passes
    * - C4
      - low
      - A way-miss report or fill with way 12 to 15 had no stated outcome for
        the replayed load.
      - Ways 0 to 11 are a requirement on the cache. The block's response to an
        illegal way is stated as well.
-     - Bench case with an illegal way
-     - planned
+     - ``test=directed``, a fill with way 13 and a report of way 14
+     - ``test=directed`` passes
    * - C5
      - low
      - Counted from the transfer cycle *t*, the five-cycle limit allows cycle

@@ -87,3 +87,8 @@ name = "axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.89]
 output_ns = [0.0, 0.89]
+
+# Issue to cache latency, measured by the testbench on uncontended loads
+[[goal]]
+figure = "bench_issue_latency"
+max = 5

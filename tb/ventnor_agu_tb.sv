@@ -431,6 +431,8 @@ module ventnor_agu_tb;
     int          suppressed;
     int          model_hit;
     int          model_way;
+    bit          quiet;
+    bit          prediction_off;
   } load_t;
 
   typedef struct {
@@ -496,6 +498,11 @@ module ventnor_agu_tb;
   longint priority_zero = 0;
   longint released_cycle = -1;
   int     core_reset_request = 0;
+  longint core_reset_from = 0;
+  longint core_reset_started = -1;
+  longint axi_low_cycle = 0;
+  longint phantom_from = -1;
+  longint phantom_to = -1;
 
   // Counts that the counters must match
   longint total_loads = 0;
@@ -511,6 +518,10 @@ module ventnor_agu_tb;
   int     live_loads = 0;
   longint last_departure = 0;
   bit     stall_reported = 1'b0;
+  int     issue_latency_max = -1;
+  longint prediction_off_since = -1;
+  longint two_trip_loads = 0;
+  int     illegal_way_departures = 0;
 
   // Cache model
   logic [35:0] line_vtag [SETS][WAYS];
@@ -527,6 +538,8 @@ module ventnor_agu_tb;
   fill_t  timed_fills [$];
   int     fill_rate = 1000;
   bit     fault_reports_present = 1'b0;
+  logic [47:0] forced_addr = '0;
+  int     forced_way = -1;
 
   // Result buses and their capture registers
   logic [63:0] capture [BUSES];
@@ -853,6 +866,7 @@ module ventnor_agu_tb;
       if (axi_now.addr == CTRL && axi_now.strb[0]) begin
         value = axi_now.data[3:0];
         if (value[3:2] != hash_now) schedule_table_write(cycle + 1, CLEAR_WRITE, 0, 0, '0, -1, 1'b1);
+        if (value[0] != predict_now) prediction_off_since = value[0] ? -1 : cycle;
         hash_now = value[3:2];
         predict_now = value[0];
       end
@@ -865,6 +879,7 @@ module ventnor_agu_tb;
       config_doubt_until = cycle + 6;
       hash_now = 2'd0;
       predict_now = 1'b1;
+      prediction_off_since = -1;
       for (int s = 0; s < SETS; s++)
         for (int w = 0; w < WAYS; w++) table_known[s][w] = 1'b0;
     end
@@ -882,7 +897,6 @@ module ventnor_agu_tb;
     foreach (table_writes[i]) begin
       if (table_writes[i].at == cycle && table_writes[i].kind == FILL_WRITE) fill_now = 1'b1;
       if (table_writes[i].at == cycle && table_writes[i].kind == CLEAR_WRITE) clear_now = 1'b1;
-      if (!edge_rst_n) table_writes[i].certain = 1'b0;
     end
     for (int i = 0; i < table_writes.size(); ) begin
       w = table_writes[i];
@@ -894,9 +908,13 @@ module ventnor_agu_tb;
       if (w.kind == CLEAR_WRITE || clear_now) continue;
       if (w.kind == LEARNING_WRITE && fill_now) continue;
       certain = w.certain && cycle > config_doubt_until;
-      table_tag[w.set][w.way] = utag_hash(w.vtag, hash_at[int'((cycle - 1) % 16)]);
-      table_valid[w.set][w.way] = 1'b1;
-      table_known[w.set][w.way] = certain;
+
+      // Ways 12 to 15 take the write port and set nothing
+      if (w.way < WAYS) begin
+        table_tag[w.set][w.way] = utag_hash(w.vtag, hash_at[int'((cycle - 1) % 16)]);
+        table_valid[w.set][w.way] = 1'b1;
+        table_known[w.set][w.way] = certain;
+      end
       if (w.clear_way >= 0) begin
         table_valid[w.set][w.clear_way] = 1'b0;
         table_known[w.set][w.clear_way] = certain;
@@ -1061,6 +1079,7 @@ module ventnor_agu_tb;
   // Departures on the cache lanes
   task automatic take_departures();
     logic [11:0] used;
+    int tag;
     used = '0;
     for (int lane = 0; lane < LOAD_PORTS; lane++) begin
       sent[lane][int'(cycle % 4)].valid = 1'b0;
@@ -1069,9 +1088,18 @@ module ventnor_agu_tb;
       last_departure = cycle;
       stall_reported = 1'b0;
       if (counting && dc_hit[lane]) expect_count[7]++;
+      tag = int'(dc_tag[lane]);
       if (dc_hit[lane]) begin
-        if (dc_way[lane] > 4'd11) fail($sformatf("lane %0d: hit with way %0d", lane, dc_way[lane]));
-        else if (dc_bank[lane] != 12'(1 << dc_way[lane]))
+
+        // A report with an illegal way comes back as that way with no bank
+        if (dc_way[lane] > 4'd11) begin
+          if (!(live[tag] && loads[tag].need_way && loads[tag].known_way == dc_way[lane]))
+            fail($sformatf("lane %0d: hit with way %0d", lane, dc_way[lane]));
+          else if (dc_bank[lane] != '0)
+            fail($sformatf("lane %0d tag %0d: reported way %0d left with bank %03h", lane, tag, dc_way[lane], dc_bank[lane]));
+          else
+            illegal_way_departures++;
+        end else if (dc_bank[lane] != 12'(1 << dc_way[lane]))
           fail($sformatf("lane %0d: bank %03h is not one-hot of way %0d", lane, dc_bank[lane], dc_way[lane]));
         if ((used & dc_bank[lane]) != '0) fail($sformatf("lane %0d: bank %03h granted twice in one cycle", lane, dc_bank[lane]));
         used = used | dc_bank[lane];
@@ -1110,6 +1138,10 @@ module ventnor_agu_tb;
                      lane, tag, cycle - l.left_at));
     if (latency < 4) fail($sformatf("lane %0d tag %0d: left %0d cycles after transfer", lane, tag, latency));
 
+    // Issue-to-cache latency of loads that met no freeze, bank loss or carry
+    if (l.departures == 0 && !l.carry && !l.lost && (latency <= 4 ? calm_span(l.issued, l.issued + 3) : l.quiet))
+      if (latency > longint'(issue_latency_max)) issue_latency_max = int'(latency);
+
     // Fault loads
     if (l.fault != 2'b00) begin
       if (dc_hit[lane]) fail($sformatf("lane %0d tag %0d: faulting load left with hit", lane, tag));
@@ -1120,6 +1152,13 @@ module ventnor_agu_tb;
       check_expectations(tag, lane, latency);
       complete_load(tag, cycle + 3);
       return;
+    end
+
+    // With prediction off only a way from a report gives a hit
+    if (prediction_off_since >= 0 && l.issued > prediction_off_since) begin
+      if (!l.need_way && dc_hit[lane])
+        fail($sformatf("lane %0d tag %0d: left with hit 1 way %0d while prediction was off", lane, tag, dc_way[lane]));
+      if (l.departures == 0) l.prediction_off = 1'b1;
     end
 
     // Way known from a report
@@ -1180,6 +1219,7 @@ module ventnor_agu_tb;
     logic [11:0] beaten;
     for (int tag = 0; tag < LOAD_TAGS; tag++) begin
       if (!live[tag] || loads[tag].issued != cycle - 4 || loads[tag].departures != 0) continue;
+      loads[tag].quiet = calm_span(loads[tag].issued, loads[tag].issued + 3);
       l = loads[tag];
       if (l.op.expect_latency == 4)
         fail($sformatf("tag %0d: did not leave four cycles after transfer", tag));
@@ -1249,10 +1289,29 @@ module ventnor_agu_tb;
       vfy_present[lane] = random64() % 2 == 0;
       vfy_way_miss[lane] = random64() % 2 == 0;
       vfy_way[lane] = 4'(below(16));
-      if (!d.valid || d.at != cycle - 2) continue;
+
+      // Around a reset, lanes with nothing to report carry way-miss reports
+      // anyway, which the block must ignore
+      if (!d.valid || d.at != cycle - 2) begin
+        if (cycle >= phantom_from && cycle <= phantom_to) begin
+          vfy_valid[lane] = 1'b1;
+          vfy_present[lane] = 1'b1;
+          vfy_way_miss[lane] = 1'b1;
+          vfy_way[lane] = 4'(below(12));
+        end
+        continue;
+      end
       tag = int'(d.tag);
       vfy_valid[lane] = 1'b1;
       way = find_way(d.addr);
+
+      // The cache names an illegal way once for this line and evicts it,
+      // so the report of the replay that follows ends the load
+      if (forced_way >= 0 && d.addr == forced_addr && d.fault == 2'b00 && way >= 0) begin
+        line_valid[int'(d.addr[11:6])][way] = 1'b0;
+        way = forced_way;
+        forced_way = -1;
+      end
       if (d.fault != 2'b00) begin
         if (fault_reports_present) begin
           vfy_present[lane] = 1'b1;
@@ -1272,6 +1331,11 @@ module ventnor_agu_tb;
       l = loads[tag];
       if (way < 0 || !vfy_way_miss[lane]) begin
         if (way >= 0 && d.at >= window_start && d.at < window_end) verified_hits++;
+        if (way >= 0 && l.prediction_off) begin
+          two_trip_loads++;
+          if (l.departures != 2)
+            fail($sformatf("tag %0d: present line done after %0d departures with prediction off", tag, l.departures));
+        end
         complete_load(tag, cycle + 1);
       end else begin
         if (counting) expect_count[4]++;
@@ -1320,8 +1384,12 @@ module ventnor_agu_tb;
     dc_fill_way = go ? 4'(f.way) : 4'(below(16));
     dc_fill_vtag = go ? f.vtag : 36'(random64());
     if (!go) return;
+
+    // The cache holds the line either way, but the block takes the fill
+    // only when the edge that ends this cycle samples rst_n high
+    if (f.way < WAYS) place_line(f.set, f.way, f.vtag);
+    if (!rst_n) return;
     schedule_table_write(cycle + 2, FILL_WRITE, f.set, f.way, f.vtag, -1, 1'b1);
-    place_line(f.set, f.way, f.vtag);
     if (counting) expect_count[6]++;
   endtask
 
@@ -1369,7 +1437,9 @@ module ventnor_agu_tb;
         offered.push_back(op);
         next = offered.size() - 1;
       end
-      want = next >= 0 && rst_n;
+      // Ready is still high in the cycle that drives rst_n low, and a
+      // directed op may transfer there to be dropped with the rest
+      want = next >= 0 && (rst_n || (edge_rst_n && offered[next].at_cycle != 0));
       if (want && offered[next].at_cycle != 0) begin
         if (offered[next].at_cycle < cycle)
           fail($sformatf("port %0d: directed op %0d missed cycle %0d", port, offered[next].id, offered[next].at_cycle));
@@ -1381,7 +1451,7 @@ module ventnor_agu_tb;
       if (!rst_n && !iss_ready[port]) want = chance(50);
       iss_valid[port] = want;
       if (want && !iss_ready[port]) refused_cycles++;
-      if (!(want && iss_ready[port] && rst_n)) begin
+      if (!(want && iss_ready[port] && (rst_n || edge_rst_n))) begin
         drive_junk(port);
         continue;
       end
@@ -1427,6 +1497,8 @@ module ventnor_agu_tb;
         l.suppressed = -1;
         l.model_hit = -1;
         l.model_way = 0;
+        l.quiet = 1'b0;
+        l.prediction_off = 1'b0;
         loads[tag] = l;
         live[tag] = 1'b1;
         if (live_loads == 0) last_departure = cycle;
@@ -1627,9 +1699,13 @@ module ventnor_agu_tb;
 
   // Core reset and output checks in reset
   task automatic drive_core_reset();
-    if (core_reset_request > 0 && (!rst_n || !axi_clk)) begin
+    if (!axi_clk) axi_low_cycle = cycle;
+    if (core_reset_request > 0 && cycle >= core_reset_from && (!rst_n || !axi_clk)) begin
       core_reset_request--;
-      if (rst_n) $display("rst_n asserted in cycle %0d", cycle);
+      if (rst_n) begin
+        $display("rst_n asserted in cycle %0d", cycle);
+        core_reset_started = cycle;
+      end
       rst_n = 1'b0;
       drop_everything();
       priority_zero = cycle + 1;
@@ -1696,11 +1772,11 @@ module ventnor_agu_tb;
           stall_reported = 1'b1;
         end
       end
-      send_reports();
-
-      // Inputs for this cycle
+      // Inputs for this cycle. The reset goes first, so that a report in
+      // the cycle that drives rst_n low finds its load already dropped.
       drive_core_reset();
       if (rst_n && !edge_rst_n) released_cycle = cycle + 1;
+      send_reports();
       issue_links();
       send_fill();
       drive_buses();
@@ -2133,10 +2209,52 @@ module ventnor_agu_tb;
       load_alone(3, expecting(plain_op(a3 + 64'h8, 32'h0, 2'd3), 1, 3, 4));
       load_alone(3, expecting(plain_op(a3 + 64'h8, 32'h0, 2'd3), 1, 5, 4));
 
-      // Prediction disabled
+      // A fill with way 13 writes no tag and sets no valid bit, but it takes
+      // the write port and suppresses the lookup at its write edge
+      x1 = distinct_vtag(60, 1'b1);
+      fill_line(60, 4, x1);
+      wait_fills();
+      x2 = distinct_vtag(60, 1'b1);
+      at = cycle + 6;
+      op = expecting(plain_op(line_address(x1, 60) + 64'h8, 32'h0, 2'd3), 0, 0, 4);
+      op.at_cycle = at;
+      id = push_op(0, op);
+      fill_at(60, 13, x2, at);
+      drain();
+      load_alone(1, expecting(plain_op(line_address(x1, 60), 32'h0, 2'd3), 1, 4, 4));
+      load_alone(2, expecting(plain_op(line_address(x2, 60), 32'h0, 2'd3), 0, 0, 4));
+
+      // A report of way 14 for a hit in way 5 clears way 5 and sets nothing.
+      // Its learning write still suppresses a lookup of the set at its edge,
+      // and the load comes back with way 14 and no bank.
+      x1 = distinct_vtag(62, 1'b1);
+      fill_line(62, 5, x1);
+      x2 = distinct_vtag(62, 1'b1);
+      fill_line(62, 8, x2);
+      wait_fills();
+      at = cycle + 6;
+      op = expecting(plain_op(line_address(x1, 62) + 64'h8, 32'h0, 2'd3), 1, 5, 4);
+      op.at_cycle = at;
+      forced_addr = 48'(line_address(x1, 62) + 64'h8);
+      forced_way = 14;
+      id = push_op(0, op);
+      op = expecting(plain_op(line_address(x2, 62) + 64'h10, 32'h0, 2'd3), 0, 0, 4);
+      op.at_cycle = at + 7;
+      id = push_op(1, op);
+      drain();
+      if (forced_way >= 0) fail("no report named way 14");
+      if (illegal_way_departures != 1)
+        fail($sformatf("%0d departures with way 14, expected 1", illegal_way_departures));
+      load_alone(2, expecting(plain_op(line_address(x2, 62), 32'h0, 2'd3), 1, 8, 4));
+      load_alone(3, expecting(plain_op(line_address(x1, 62), 32'h0, 2'd3), 0, 0, 4));
+
+      // With prediction off, a first pass and a replay copy leave with hit 0
+      // and then again with the reported way
       set_ctrl(4'h2);
       load_alone(0, expecting(plain_op(a1, 32'h0, 2'd3), 0, 0, 4));
+      load_alone(2, expecting(plain_op(a1 + 64'h30, 32'h1F8, 2'd3), 0, 0, 9));
       set_ctrl(4'h3);
+      if (two_trip_loads != 2) fail($sformatf("%0d loads left twice with prediction off, expected 2", two_trip_loads));
 
       // Flush, then the table learns the way back from the report
       write_register(FLUSH, 32'h0);
@@ -2248,6 +2366,78 @@ module ventnor_agu_tb;
       stop_traffic();
       drain();
       check_counters();
+
+      reset_edges();
+      check_counters();
+    endtask
+
+    // Fills, reports and transfers in the cycles around a two-cycle rst_n
+    // pulse. Cycle start drives rst_n low, so edges start+1 and start+2
+    // sample it low and start+3 is the first cycle after the reset.
+    static task reset_edges();
+      logic [35:0] stale [8];
+      logic [35:0] filled [8];
+      longint start;
+      longint departures;
+      bit kept;
+      bit found;
+      op_t op;
+      int id;
+      start = cycle + 16;
+      if ((start - axi_low_cycle) % 2 != 0) start++;
+
+      // Lines that the cache holds and the table does not, loaded so that
+      // they leave in the last two cycles before the reset. Their way-miss
+      // reports arrive in cycles start+1 and start+2.
+      for (int k = 0; k < 8; k++) begin
+        stale[k] = distinct_vtag(16 + k, 1'b1);
+        line_vtag[16 + k][k] = stale[k];
+        line_valid[16 + k][k] = 1'b1;
+        op = expecting(plain_op(line_address(stale[k], 16 + k) + 64'h8, 32'h0, 2'd3), 0, 0, 4, k % 4);
+        op.at_cycle = start - 5 + k / 4;
+        id = push_op(k % 4, op);
+      end
+
+      // Loads and stores still in the pipelines, the last transferred in
+      // the cycle that drives rst_n low
+      for (int k = 0; k < 4; k++) begin
+        op = plain_op(pick_resident(found), 32'h0, 2'd3);
+        op.at_cycle = k < 2 ? start - 2 : start;
+        id = push_op(k, op);
+        op = workload_store_op();
+        op.at_cycle = start - 3 + k;
+        id = push_op(4 + k % 2, op);
+      end
+
+      // One fill in every cycle from start-3 to start+4
+      for (int k = 0; k < 8; k++) begin
+        filled[k] = distinct_vtag(32 + k, 1'b1);
+        fill_at(32 + k, (k + 3) % WAYS, filled[k], start - 3 + k);
+      end
+
+      phantom_from = start + 1;
+      phantom_to = start + 6;
+      core_reset_from = start;
+      core_reset_request = 2;
+      while (cycle < start + 1 && !finished) @(posedge clk);
+      departures = total_departures;
+      while (cycle < start + 30 && !finished) @(posedge clk);
+      if (core_reset_started != start)
+        fail($sformatf("rst_n asserted in cycle %0d, planned for %0d", core_reset_started, start));
+      if (total_departures != departures)
+        fail($sformatf("%0d loads left after the reset with none issued", total_departures - departures));
+
+      // A fill is kept when presented in a cycle that drives rst_n high
+      // after the pulse, here from start+2 on
+      for (int k = 0; k < 8; k++) begin
+        kept = k >= 5;
+        load_alone(k % 4, expecting(plain_op(line_address(filled[k], 32 + k) + 64'h10, 32'h0, 2'd3),
+                                    int'(kept), kept ? (k + 3) % WAYS : 0, 4));
+      end
+
+      // The reports of the dropped loads taught the table nothing
+      for (int k = 0; k < 8; k++)
+        load_alone(k % 4, expecting(plain_op(line_address(stale[k], 16 + k), 32'h0, 2'd3), 0, 0, 4));
     endtask
 
     static task run_reset_axi();
@@ -2402,11 +2592,22 @@ module ventnor_agu_tb;
 
     static task run_flush_hash();
       real steady;
+      real rate;
       if (length == 0) length = 500;
       warm_cache(WAYS, 1'b1);
       start_traffic(WORKLOAD);
       wait_cycles(1000);
       steady_rate(steady);
+
+      // Prediction off on a warm cache
+      set_ctrl(4'h2);
+      wait_cycles(300);
+      measure(1000, rate);
+      $display("load rate with prediction off %0.3f, %0d loads left twice", rate, two_trip_loads);
+      if (two_trip_loads == 0) fail("no load left twice with prediction off");
+      set_ctrl(4'h3);
+      recover("after prediction on", steady, 12000, length);
+
       write_register(FLUSH, 32'h0);
       recover("after flush", steady, 12000, length);
       set_ctrl(4'hF);
@@ -2689,6 +2890,7 @@ module ventnor_agu_tb;
       "directed": begin
         Sequencer::run_directed();
         Sequencer::run_utag();
+        if (issue_latency_max >= 0) $display("FIGURE issue_latency %0d", issue_latency_max);
       end
       "random": Sequencer::run_random(seed);
       "reset_core": Sequencer::run_reset_core();
