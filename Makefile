@@ -28,7 +28,7 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function test model doc-images
+	ci function test model doc-images scan
 
 all: place
 
@@ -102,6 +102,12 @@ function:
 test:
 	tests/xcheck/run.sh
 	tests/load_rate/run.sh
+
+# Scan shift through every chain of a placed or routed database
+SCAN_DB ?= $(BUILD)/3_place.odb
+
+scan: $(SCAN_DB)
+	tests/scan/run.sh $(SCAN_DB)
 
 # Protocol models, outside CI
 model:
