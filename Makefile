@@ -28,7 +28,7 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function test model doc-images scan
+	ci function test model doc-images scan cts route final views signoff
 
 all: place
 
@@ -67,6 +67,56 @@ $(BUILD)/3_place.hash: $(BUILD)/2_floorplan.odb FORCE
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# Clock trees, macro clock hookup and repair after the tree
+$(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
+	$(call update_hash,$< $(COMMON) flow/cts.tcl $(SDC))
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+# Global route and repair on its parasitics
+$(BUILD)/5_1_global_route.hash: $(BUILD)/4_cts.odb FORCE
+	$(call update_hash,$< $(COMMON) flow/global_route.tcl $(SDC))
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.hash
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+# Detailed route
+$(BUILD)/5_route.hash: $(BUILD)/5_1_global_route.odb FORCE
+	$(call update_hash,$< $(COMMON) flow/route.tcl)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.hash
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+# Filler, final database, netlist, DEF and parasitics
+$(BUILD)/6_final.hash: $(BUILD)/5_route.odb FORCE
+	$(call update_hash,$< $(COMMON) flow/finish.tcl $(SDC))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.hash
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# GDS, the macros left as black boxes
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream.py
+	klayout -b -r flow/stream.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(LOGS)/6_gds.log
+
+# Hand-off views, one corner a session
+views: $(BUILD)/6_final.odb
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+# Sign-off: the command on every level, then the project's own checks
+signoff: final views
+	signoff run signoff/$(DESIGN).toml -j 8
+	tests/scan/run.sh $(BUILD)/6_final.odb
+	tests/xcheck/run.sh
+	tests/load_rate/run.sh
+	python3 scripts/check_targets.py --def $(BUILD)/6_final.def --report build/signoff/$(DESIGN)/report.json
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Layout picture and congestion map
 images: $(REPORTS)/3_place.png

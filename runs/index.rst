@@ -67,6 +67,27 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 47,414
      - 9,268
 
+   * - P5
+     - 6127fec, flow/cts.tcl
+     - Clock trees, hold repair at FF
+     - +1.2
+     - 0
+     - +2.0
+     - n/a
+     - n/a
+     - 52,922
+     - 10,012
+   * - P6
+     - 6127fec, flow/global_route.tcl
+     - Global route and repair on its parasitics
+     - -57.2
+     - -749
+     - +2.7
+     - 0
+     - n/a
+     - 53,329
+     - 10,057
+
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
 is the cell area that the placer reports, macros included.
@@ -76,3 +97,4 @@ Records:
 - `P1, the adder map <p1_adder_map.rst>`_
 - `P2, placement with repair only <p2_repair_only.rst>`_
 - `P3 and P4, timing-driven placement <p4_placement_rq16.rst>`_
+- `P5 and P6, clock trees and global route <p6_global_route.rst>`_

@@ -1,0 +1,69 @@
+# Ventnor-AGU filler, final database and post-route report
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/5_route.odb
+
+set block [ord::get_db_block]
+
+# Filler
+# Plain fillers only. Decap cells carry M1 shapes that can break spacing to
+# wires that are already routed. Each flavour needs its own, since a gap
+# takes the implant of the cells beside it.
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Final database, DEF and netlist
+# Both are written before extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# Extracted parasitics
+# ASAP7 has one set of extraction rules, so SS and FF read the same SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef -corner ss $build_dir/6_final.spef
+read_spef -corner ff $build_dir/6_final.spef
+
+# Post-route report
+check_stage
+report_stage 6_final 0
+set report $build_dir/reports/6_final.rpt
+
+set wire_length 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr wire_length [[$net getWire] length]
+    }
+}
+set wire_line [format "signal wire length %.0f um" [expr {$wire_length / double([$block getDefUnits])}]]
+puts $wire_line
+
+set drc [open $build_dir/reports/5_route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $drc]]
+close $drc
+
+set file [open $report a]
+puts $file $wire_line
+puts $file "DRC markers after detailed routing $markers"
+close $file
+
+foreach command {
+    {report_worst_slack -max -corner ss -digits 1}
+    {report_tns -max -digits 1}
+    {report_worst_slack -min -corner ff -digits 1}
+    {report_worst_slack -min -corner ss -digits 1}
+    {report_tns -min -digits 1}
+    {report_clock_skew -setup -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    {report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1}
+    {report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1}
+} {
+    tee -append -file $report $command
+}

@@ -1,0 +1,50 @@
+# Ventnor-AGU global routing, with timing repair on routed parasitics
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/4_cts.odb
+
+# M7 reservation
+# The router honours the floorplan's obstructions only while they are in the
+# database, so we count them before routing.
+proc count_m7_obstructions {} {
+    set count 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+            incr count
+        }
+    }
+    return $count
+}
+set m7_tracks [llength [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]]
+set m7_reserved [count_m7_obstructions]
+puts "M7 obstructions: $m7_reserved on $m7_tracks tracks"
+if {$m7_reserved != ($m7_tracks + 2) / 3} {
+    error "expected an M7 obstruction on every third track"
+}
+
+# Global routing
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/5_1_global_route_congestion.rpt
+
+# Timing on routed parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Incremental repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route_repair.rpt
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Checks and reports
+check_stage
+report_stage 5_1_global_route
+write_db $build_dir/5_1_global_route.odb

@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Targets of the specification that the sign-off command does not measure."""
+
+import argparse
+import json
+import re
+import sys
+
+SLVT_LIMIT = 0.25
+BLOCK_DROP_PCT = 2.0
+TOP_SIGNAL_LAYER = 7
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
+    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", components.group(1), re.M)
+
+    blockages = []
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
+    if section:
+        for layer, body in re.findall(r"-\s+LAYER\s+(\S+)(.*?);", section.group(1), re.S):
+            for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body):
+                blockages.append((layer, tuple(int(value) for value in box)))
+
+    nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    segments = []
+    if nets:
+        for net in re.finditer(r"-\s+(\S+)(.*?);", nets.group(1), re.S):
+            name, body = net.group(1), net.group(2)
+            for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\))+)", body):
+                coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+                previous = None
+                for x, y in coordinates:
+                    x = previous[0] if x == "*" else int(x)
+                    y = previous[1] if y == "*" else int(y)
+                    if previous is not None:
+                        segments.append((name, layer, previous, (x, y)))
+                    previous = (x, y)
+    return units, masters, blockages, segments
+
+
+def overlaps(segment, box):
+    (x0, y0), (x1, y1) = segment
+    return min(x0, x1) < box[2] and max(x0, x1) > box[0] and min(y0, y1) < box[3] and max(y0, y1) > box[1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--report", help="sign-off report.json with ir_drop_pct")
+    args = parser.parse_args()
+
+    failures = []
+    units, masters, blockages, segments = read_def(args.def_file)
+
+    # Vt mix
+    cells = [master for master in masters if not PHYSICAL.match(master)]
+    if not cells:
+        failures.append("no placed cells in the DEF")
+    else:
+        slvt = sum(1 for master in cells if master.endswith("_SL"))
+        share = slvt / len(cells)
+        print(f"SLVT {slvt} of {len(cells)} cells ({100 * share:.1f}%, limit {100 * SLVT_LIMIT:.0f}%)")
+        if share > SLVT_LIMIT:
+            failures.append("SLVT share over the limit")
+
+    # Routing layers and the M7 reservation
+    if not segments:
+        failures.append("no routed wires in the DEF")
+    above = [segment for segment in segments
+             if re.fullmatch(r"M(\d+)", segment[1]) and int(segment[1][1:]) > TOP_SIGNAL_LAYER]
+    print(f"signal wires above M{TOP_SIGNAL_LAYER}: {len(above)}")
+    if above:
+        failures.append(f"signal wires above M{TOP_SIGNAL_LAYER}")
+    reserved = [box for layer, box in blockages if layer == "M7"]
+    print(f"M7 reserved tracks: {len(reserved)}")
+    if not reserved:
+        failures.append("no M7 reservation in the DEF")
+    m7 = [segment for segment in segments if segment[1] == "M7"]
+    intrusions = [segment for segment in m7 for box in reserved if overlaps(segment[2:], box)]
+    print(f"M7 wire segments {len(m7)}, on reserved tracks {len(intrusions)}")
+    if intrusions:
+        failures.append(f"{len(intrusions)} wire segments on reserved M7 tracks, first on net {intrusions[0][0]}")
+
+    # Block share of the static drop
+    if args.report:
+        with open(args.report) as handle:
+            figures = json.load(handle).get("figures", {})
+        drop = figures.get("ir_drop_pct")
+        if drop is None:
+            failures.append("ir_drop_pct missing from the sign-off report")
+        else:
+            print(f"static drop {drop:.2f}% (block share {BLOCK_DROP_PCT:.0f}%)")
+            if drop > BLOCK_DROP_PCT:
+                failures.append("static drop over the block's share")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("TARGETS FAIL" if failures else "TARGETS PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
