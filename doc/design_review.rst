@@ -40,7 +40,8 @@ First review
        with the hash formed in parallel.
      - Placed timing at SS with scan, clock gates, OCV and uncertainty, worst
        path of each stage, in runs/
-     - planned
+     - P4 meets setup at +4.2 ps with ideal clocks, worst paths in the stage-B
+       adders. After the tree (P5) +1.2 ps.
    * - R2
      - high
      - An early macro clock tap shrank to about 28 ps at FF and no longer
@@ -49,7 +50,9 @@ First review
        logic and hold cells.
      - Hold at FF and SS after clock tree synthesis, macro input pins listed,
        in runs/
-     - planned
+     - P5 meets hold at FF (+2.0 ps) with the macros at the register tree's
+       mean arrival (339.5 to 354.1 ps against 347.0). Macro input pins not
+       yet listed, hold at SS not yet reported.
    * - R3
      - high
      - A load held in stage B by a freeze used a newer result-bus value than
@@ -122,7 +125,7 @@ First review
        191 um edge.
      - North pins alternate between M5 and M3, 542 on each.
      - ``scripts/check_floorplan.tcl``, pin placement in the floorplan run
-     - planned
+     - Passes on P4 and in CI, north pins alternate M5 and M3
 
 Second review
 =============

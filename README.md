@@ -10,23 +10,26 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 
 ![Placed block, 201 x 101 um core, macros at the south](doc/images/placed.png)
 
-The block is **not signed off**. It is placed at full size and meets setup at the slow
-corner with ideal clocks. The clock tree, routing and the whole sign-off run are the
-next work, and every target that they decide is open below.
+The block is **not signed off**. It is placed at full size with its clock trees and
+globally routed without overflow. Setup misses by 57 ps after global route, because the
+port registers behind clock gates are clocked 79 ps before the mean arrival that the
+port budgets count from ([runs/p6_global_route.rst](runs/p6_global_route.rst)). Detailed
+routing, the views and the whole sign-off run are the next work, and every target that
+they decide is open below.
 
 ## Targets and results
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | setup slack >= 0 | +4.2 ps, TNS 0, ideal clocks, placed | 44b47c1, P4 (`make place`) |
-| Hold at FF, 8 ps uncertainty | hold slack >= 0 | -9.6 ps, not repaired before the clock tree | 44b47c1, P4 |
+| Core clock `clk`, SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | setup slack >= 0 | placed +4.2 ps (ideal clocks); after the tree +1.2 ps; after global route -57.2 ps, TNS -749 ps | 44b47c1 P4; this commit's scripts P5, P6 |
+| Hold at FF, 8 ps uncertainty | hold slack >= 0 | +2.0 ps after the tree, +2.7 ps after global route | P5, P6 |
 | AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met in the same run (worst axi_clk path +235.9 ps) | 44b47c1, P4 |
 | Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.460 (testbench workload), 3.462 (reference model) | c30949b, `test=workload`; `python3 model/load_rate.py` |
 | Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460 | f23893e, `tests/load_rate/run.sh` |
 | Issue to cache latency | at most five cycles | four cycles (dc_ld valid in cycle t+4) | c30949b, `test=directed` exact check |
-| Placed cells | about 48,000 | 47,414 at `RQ_DEPTH` 16 | 44b47c1, P4 |
+| Placed cells | about 48,000 | 47,414 placed at `RQ_DEPTH` 16; 52,922 after the tree with 4,028 hold buffers | 44b47c1 P4, P5 |
 | Outline, starting utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan | 44b47c1, `make floorplan` |
-| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the placed database | 44b47c1, P4 |
+| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the placed database; scan shift through all 16 chains passes (15 clk chains of 589 and 590 flops, 61 on axi_clk) | 44b47c1 P4, `make scan` |
 | SLVT share | at most 25% of cells | 0.5% | 44b47c1, P4 |
 | Signal layers | M1 to M7, a third of M7 reserved | set in the flow, checked by `check_floorplan.tcl`; not routed yet | open |
 | Static IR drop | 3% per rail (block share 2%) | not measured | open |
