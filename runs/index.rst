@@ -88,6 +88,17 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 53,329
      - 10,057
 
+   * - P7
+     - 6127fec, flow/route.tcl
+     - Detailed route, first pass 80% done when stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,275 in pass 0
+     - 53,329
+     - 10,057
+
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
 is the cell area that the placer reports, macros included.
@@ -98,3 +109,4 @@ Records:
 - `P2, placement with repair only <p2_repair_only.rst>`_
 - `P3 and P4, timing-driven placement <p4_placement_rq16.rst>`_
 - `P5 and P6, clock trees and global route <p6_global_route.rst>`_
+- `P7, detailed route, not finished <p7_detailed_route.rst>`_

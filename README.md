@@ -13,9 +13,11 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 The block is **not signed off**. It is placed at full size with its clock trees and
 globally routed without overflow. Setup misses by 57 ps after global route, because the
 port registers behind clock gates are clocked 79 ps before the mean arrival that the
-port budgets count from ([runs/p6_global_route.rst](runs/p6_global_route.rst)). Detailed
-routing, the views and the whole sign-off run are the next work, and every target that
-they decide is open below.
+port budgets count from ([runs/p6_global_route.rst](runs/p6_global_route.rst)). A first
+detailed route (P7) was stopped in its first pass, so there is no routed database, GDS or
+set of hand-off views yet. Balancing the port registers' clocks, detailed routing, the
+views and the whole sign-off run are the next work, and every target that they decide is
+open below.
 
 ## Targets and results
 
