@@ -29,7 +29,7 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function test model doc-images scan cts route final views signoff route-image eco doc-routed-image
+	ci function formal test model doc-images scan cts route final views signoff route-image eco doc-routed-image
 
 all: place
 
@@ -148,6 +148,7 @@ signoff: final views
 	tests/xcheck/run.sh || status=1; \
 	tests/load_rate/run.sh || status=1; \
 	tests/targets/run.sh || status=1; \
+	tests/formal/run.sh || status=1; \
 	python3 scripts/check_targets.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN).lef \
 		--report build/signoff/$(DESIGN)/report.json || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
@@ -204,14 +205,21 @@ model:
 	model/murphi/run.sh
 	python3 model/load_rate.py
 
-# CI: the function checks beside the flow to global placement
+# Equivalence proofs of the mutants that no bench can catch
+formal:
+	tests/formal/run.sh
+
+# CI: the function checks and the mutant proofs beside the flow to global placement
 ci:
 	@mkdir -p build
 	$(MAKE) function > build/ci_function.log 2>&1 & function_job=$$!; \
+	$(MAKE) formal > build/ci_formal.log 2>&1 & formal_job=$$!; \
 	$(MAKE) ci-flow test; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
+	wait $$formal_job; formal_status=$$?; \
 	tail -n 3 build/ci_function.log; \
-	test $$flow_status -eq 0 -a $$function_status -eq 0
+	cat build/ci_formal.log; \
+	test $$flow_status -eq 0 -a $$function_status -eq 0 -a $$formal_status -eq 0
 
 clean:
 	rm -rf $(BUILD)

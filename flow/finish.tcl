@@ -41,7 +41,7 @@ set report $build_dir/reports/6_final.rpt
 set wire_length 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        incr wire_length [[$net getWire] length]
+        incr wire_length [[$net getWire] getLength]
     }
 }
 set wire_line [format "signal wire length %.0f um" [expr {$wire_length / double([$block getDefUnits])}]]

@@ -158,6 +158,26 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 0
      - 53,376
      - 10,067
+   * - P12
+     - 6127fec, working copy
+     - Port buffers, M2 and M3 adjustments 0.5 and 0.35, second hold round; global route
+     - -73.6
+     - -1,157.4
+     - +5.0
+     - 0
+     - n/a
+     - 55,901
+     - 10,256
+   * - P13
+     - 6127fec, working copy
+     - Port buffers, early groups padded from 12 ps, second hold round; global route
+     - -83.7
+     - -2,033.2
+     - +4.3
+     - 0
+     - n/a
+     - 56,394
+     - 10,295
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -174,3 +194,4 @@ Records:
 - `P9, detailed route and routed ECO <p9_detailed_route.rst>`_
 - `P10, the first whole sign-off run <p10_signoff.rst>`_
 - `P11, sign-off on the routed database with its patches <p11_signoff.rst>`_
+- `P12 and P13, port buffers, judged at global route <p12_port_buffers.rst>`_

@@ -37,7 +37,7 @@ new placement.
 | Static IR drop | 3% per rail (block share 2%) | 1.41% on VDD and 1.42% on VSS at TT, macros at 1.5 mW each | this commit, P11 (sign-off) |
 | Router markers, DRC, LVS | none | 0 after detailed routing; the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P9; P11 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 of 626 lines, 217 of 217 branches) | this commit, P11 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | this commit, P11 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent to the frozen RTL by `make formal` | this commit, P11; `tests/formal/run.sh` |
 | Sign-off | SIGNOFF PASS | not yet: in P11 every check but sdc, clocks, constrained, exceptions, goals and record had finished at this commit, and slack and electrical fail as listed | this commit, P11 |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
@@ -52,7 +52,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off function checks (lock, design, testbench, coverage, mutants)
 beside the flow through global placement, the project's floorplan check, the early
 sign-off on the placed database, the four-state reset check, the load-rate test at
-`RQ_DEPTH` 16 and 48, and the target check on its small cases. Other targets:
+`RQ_DEPTH` 16 and 48, the target check on its small cases, and the equivalence proofs
+of the two mutants that survive the testbench (`make formal`,
+[tests/formal/README.rst](tests/formal/README.rst)). Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make final` (fill, netlist, DEF, SPEF and GDS), `make views` (Liberty at SS and FF,
 each in its own session, SPEF, SDC and the LEF abstract), `make doc-images`,
@@ -66,7 +68,7 @@ hours on 15 cores, most of it in detailed routing, and runs outside CI.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off, configured in `signoff/ventnor_agu.toml`), OpenROAD and
-Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3, the ASAP7 platform
+Yosys with `read_slang`, SymbiYosys with Yices, Verilator 5, Icarus Verilog, Python 3, the ASAP7 platform
 under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, and `xvfb-run` with
 ImageMagick's `convert` for the pictures.
 
