@@ -38,21 +38,11 @@ check_stage
 report_stage 6_final 0
 set report $build_dir/reports/6_final.rpt
 
-set wire_length 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        incr wire_length [[$net getWire] getLength]
-    }
-}
-set wire_line [format "signal wire length %.0f um" [expr {$wire_length / double([$block getDefUnits])}]]
-puts $wire_line
-
 set drc [open $build_dir/reports/5_route_drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $drc]]
 close $drc
 
 set file [open $report a]
-puts $file $wire_line
 puts $file "DRC markers after detailed routing $markers"
 close $file
 
