@@ -231,7 +231,9 @@ proc place_edge_pins {edge names layers spans} {
 
 # Bit order
 # Operand bits of one significance sit together, since the select, shift and
-# add of a bit meet there. Control fields come first.
+# add of a bit meet there. Control fields go between bits 31 and 32: at the
+# west end of a group, the store operand selects ran 134 um from their pins
+# to their logic (run P13).
 proc pin_order {names fields} {
     set keyed {}
     foreach name $names {
@@ -243,7 +245,7 @@ proc pin_order {names fields} {
         if {$field in {base index disp}} {
             set key [format "1 %03d %02d" $bit $rank]
         } else {
-            set key [format "0 %02d %03d" $rank $bit]
+            set key [format "1 031 99 %02d %03d" $rank $bit]
         }
         lappend keyed [list $key $name]
     }

@@ -10,8 +10,9 @@ load_stage $build_dir/2_floorplan.odb
 set place_density 0.60
 global_placement -density $place_density
 
-# Scan chains
+# Scan chains and port buffers, as in the placement stage
 stitch_scan_chains
+buffer_ports -inputs -outputs
 
 # Electrical repair and legal placement
 repair_tie_fanout $tie_low_cell/L

@@ -53,6 +53,21 @@ check_placement -verbose
 estimate_parasitics -global_routing
 read_constraints
 
+# Second hold round
+# The reroute and the second reading of the SDC moved hold by up to 8 ps,
+# which no repair saw before (run P8, -6.0 ps at FF). Hold is repaired once
+# more on the rerouted parasitics.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route_hold.rpt
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+read_constraints
+
 # Checks and reports
 check_stage
 report_stage 5_1_global_route

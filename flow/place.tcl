@@ -13,6 +13,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 stitch_scan_chains
 
+# Port buffers
+# Every switching port meets a buffer beside its pin rather than the logic
+# behind it. They go in after stitching, so that the scan ports get theirs
+# too; the clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # Electrical repair
 repair_tie_fanout $tie_low_cell/L
 repair_tie_fanout $tie_high_cell/H

@@ -178,6 +178,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - n/a
      - 56,394
      - 10,295
+   * - P15
+     - 6127fec, working copy at two threads
+     - Control pins mid-group, port buffers, second hold round; global route
+     - -9.0
+     - -20.1
+     - +5.0
+     - 0
+     - n/a
+     - 55,799
+     - 10,331
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -195,3 +205,4 @@ Records:
 - `P10, the first whole sign-off run <p10_signoff.rst>`_
 - `P11, sign-off on the routed database with its patches <p11_signoff.rst>`_
 - `P12 and P13, port buffers, judged at global route <p12_port_buffers.rst>`_
+- `P15, control pins in the middle of each issue group <p15_control_pins.rst>`_
