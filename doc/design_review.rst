@@ -312,4 +312,4 @@ timing example, and the pin counts and figures of the worked example.
      - The block takes 2% (12.6 mV at 0.63 V) and the core grid 1%. The
        block's sign-off holds its own drop to 2%.
      - Static IR drop in sign-off, held to 2% by ``scripts/check_targets.py``
-     - P11: 1.41% on VDD and 1.42% on VSS at TT, within the 2% share
+     - P11 and P14: 1.41% on VDD and 1.42% on VSS at TT, within the 2% share

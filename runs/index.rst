@@ -178,6 +178,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - n/a
      - 56,394
      - 10,295
+   * - P14
+     - 6127fec, 44ad736
+     - Rebuilt on a new machine, routed, ECO, whole sign-off run
+     - -14.1
+     - -68.8
+     - -7.9
+     - n/a
+     - 0
+     - 53,376
+     - 10,067
    * - P15
      - 6127fec, working copy at two threads
      - Control pins mid-group, port buffers, second hold round; global route
@@ -205,4 +215,5 @@ Records:
 - `P10, the first whole sign-off run <p10_signoff.rst>`_
 - `P11, sign-off on the routed database with its patches <p11_signoff.rst>`_
 - `P12 and P13, port buffers, judged at global route <p12_port_buffers.rst>`_
+- `P14, the committed flow rebuilt, and a whole sign-off run <p14_rebuild_signoff.rst>`_
 - `P15, control pins in the middle of each issue group <p15_control_pins.rst>`_

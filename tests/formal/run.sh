@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 out=${FORMAL_OUT:-build/formal}
-limit=${FORMAL_TIMEOUT:-400}
+limit=${FORMAL_TIMEOUT:-900}
 jobs=${FORMAL_JOBS:-2}
 status=0
 

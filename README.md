@@ -11,34 +11,37 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 ![Routed block, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
 
 The block is **not signed off**. It is placed, clock-tree built, routed and streamed to
-GDS, and the whole sign-off run has been started on it (run P11,
-[runs/p11_signoff.rst](runs/p11_signoff.rst)). Its timing audits (sdc, clocks,
-constrained, exceptions) had not finished at this commit, so there is no verdict yet.
-Routing, DRC, LVS, IR drop, power, the gate-level and equivalence checks pass. Setup misses by 14.1 ps on ten paths into the
-port adders, hold by 7.9 ps at FF on scan-shift paths, and 656 ports have no port
-buffer. These stand in `signoff/pending` with their figures, and closing them needs a
-new placement.
+GDS, and the whole sign-off run in both modes has been started on it (run P14,
+[runs/p14_rebuild_signoff.rst](runs/p14_rebuild_signoff.rst), the flow of commit
+44ad736 rebuilt from a clean build folder). Its timing audits (sdc, clocks, constrained, exceptions) were still running at
+this commit, so the run has no verdict yet. Routing, DRC, LVS, IR drop,
+power, the gate-level and equivalence checks pass. Setup misses by 14.1 ps on ten
+paths into the port adders, hold by 7.9 ps at FF on scan-shift paths, and 656 ports
+have no port buffer. These stand in `signoff/pending` with their figures. The flow at
+the head of `main` is the next route's (run P15, judged at global route): control pins
+in the middle of each issue group, a buffer on every data port and a second hold
+round, which gave -9.0 ps setup and +5.0 ps hold at global route.
 
 ## Targets and results
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | -14.1 ps on 10 of 19,045 endpoints (TNS -68.8 ps), issue operands into the stage-B adders; listed in `signoff/pending` | this commit, P11 (sign-off) |
-| Hold at FF and TT, 8 ps uncertainty | hold slack >= 0 | -7.9 ps at FF on 49 endpoints and -1.5 ps at TT on 4, mostly direct scan connections; met at SS; listed in `signoff/pending` | this commit, P11 (sign-off) |
-| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met, +238.3 ps after the ECO (flow timer, extracted) | this commit, P9 |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | -14.1 ps on 10 of 19,045 endpoints (TNS -68.8 ps), issue operands into the stage-B adders; listed in `signoff/pending` | 44ad736, P14 (sign-off) |
+| Hold at FF and TT, 8 ps uncertainty | hold slack >= 0 | -7.9 ps at FF on 49 endpoints and -1.5 ps at TT on 4, mostly direct scan connections; met at SS; listed in `signoff/pending` | 44ad736, P14 (sign-off) |
+| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met, +238.3 ps after the ECO (flow timer, extracted) | 44ad736, P14 |
 | Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.460 (testbench workload), 3.462 (reference model) | c30949b, `test=workload`; `python3 model/load_rate.py` |
 | Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460 | this commit, `tests/load_rate/run.sh` |
-| Issue to cache latency | at most five cycles | four cycles (sign-off figure `bench_issue_latency` 4) | this commit, P11 |
-| Placed cells | about 48,000 | 47,414 placed; 53,376 routed, of which 4,029 hold cells after the tree and 331 at global route | 44b47c1 P4; this commit, P8, P9 |
-| Outline, starting utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan, 50% routed | 44b47c1; P9 |
-| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the placed database; scan shift through all 16 chains passes on the global-route database (15 clk chains of 589 and 590 flops, 61 on axi_clk) | 44b47c1 P4; this commit, `make scan` |
-| SLVT share | at most 25% of cells | 4.0% (2,121 of 53,384) | this commit, P9, `check_targets.py` |
-| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, no wire on them, and the abstract leaves exactly them open | this commit, P9, `check_targets.py` |
-| Static IR drop | 3% per rail (block share 2%) | 1.41% on VDD and 1.42% on VSS at TT, macros at 1.5 mW each | this commit, P11 (sign-off) |
-| Router markers, DRC, LVS | none | 0 after detailed routing; the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P9; P11 |
-| RTL coverage | 90% lines and branches | 100% and 100% (626 of 626 lines, 217 of 217 branches) | this commit, P11 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent to the frozen RTL by `make formal` | this commit, P11; `tests/formal/run.sh` |
-| Sign-off | SIGNOFF PASS | not yet: in P11 every check but sdc, clocks, constrained, exceptions, goals and record had finished at this commit, and slack and electrical fail as listed | this commit, P11 |
+| Issue to cache latency | at most five cycles | four cycles (sign-off figure `bench_issue_latency` 4) | 44ad736, P14 |
+| Placed cells | about 48,000 | 47,414 placed; 53,376 routed, of which 4,029 hold cells after the tree and 331 at global route | 44b47c1 P4; 44ad736, P14 |
+| Outline, starting utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan, 50% routed | 44b47c1; 44ad736, P14 |
+| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes on it (15 clk chains of 589 and 590 flops, 61 on axi_clk) | 44ad736, P14; `tests/scan/run.sh` |
+| SLVT share | at most 25% of cells | 4.0% (2,121 of 53,384) | 44ad736, P14, `check_targets.py` |
+| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, no wire on them, and the abstract leaves exactly them open | 44ad736, P14, `check_targets.py` |
+| Static IR drop | 3% per rail (block share 2%) | 1.41% on VDD and 1.42% on VSS at TT, macros at 1.5 mW each | 44ad736, P14 (sign-off) |
+| Router markers, DRC, LVS | none | 0 after detailed routing; the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P14 |
+| RTL coverage | 90% lines and branches | 100% and 100% (626 of 626 lines, 217 of 217 branches) | 44ad736, P14 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent to the frozen RTL by `make formal` | 44ad736, P14; `tests/formal/run.sh` |
+| Sign-off | SIGNOFF PASS | not yet: in P14 every check but sdc, clocks, constrained, exceptions, goals and record had finished at this commit, and slack and electrical fail as listed | 44ad736, P14 |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
