@@ -60,8 +60,19 @@ in P11, each miss under its open row of ``signoff/pending``::
     fail port_buffers: 656 ports meet logic with no buffer or pad between
 
 The timing audits (sdc, clocks, constrained, exceptions) run one OpenROAD
-session a mode on a single thread. At 31 minutes each had written its findings
-for 1,700 ports, and they were still running when this record was written.
+session a mode on a single thread, and the command stopped them after 60
+minutes. By then each had written its first pass over all 2,473 ports and 57%
+of its second, while other runs shared the machine. The run ended after 70
+minutes::
+
+    ERROR sdc          0 of 1 items passed, 4205 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF FAIL ventnor_agu (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four checks stand in ``signoff/pending`` as not judged, and the
+configuration now sets ``patience = 6``, which gives each audit two hours.
+The figures of the run are in ``runs/signoff.csv``, which ``--record`` wrote.
 
 The project's own checks on the same database: ``tests/scan/run.sh`` gives
 SCAN PASS (16 chains, 1,245 shift cycles), and ``scripts/check_floorplan.tcl``

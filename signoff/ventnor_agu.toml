@@ -4,6 +4,9 @@ include = "signoff/ventnor_agu.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+# The timing audits of the routed block took more than 60 minutes a mode (run P14)
+patience = 6
+
 # The final database by default; -D stage=... judges an earlier one
 [vars]
 stage = "6_final"

@@ -11,16 +11,18 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 ![Routed block, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
 
 The block is **not signed off**. It is placed, clock-tree built, routed and streamed to
-GDS, and the whole sign-off run in both modes has been started on it (run P14,
+GDS, and the whole sign-off run in both modes has been made on it (run P14,
 [runs/p14_rebuild_signoff.rst](runs/p14_rebuild_signoff.rst), the flow of commit
-44ad736 rebuilt from a clean build folder). Its timing audits (sdc, clocks, constrained, exceptions) were still running at
-this commit, so the run has no verdict yet. Routing, DRC, LVS, IR drop,
-power, the gate-level and equivalence checks pass. Setup misses by 14.1 ps on ten
-paths into the port adders, hold by 7.9 ps at FF on scan-shift paths, and 656 ports
-have no port buffer. These stand in `signoff/pending` with their figures. The flow at
-the head of `main` is the next route's (run P15, judged at global route): control pins
-in the middle of each issue group, a buffer on every data port and a second hold
-round, which gave -9.0 ps setup and +5.0 ps hold at global route.
+44ad736 rebuilt from a clean build folder). Its verdict is SIGNOFF FAIL: 22 checks pass,
+among them routing, DRC, LVS, IR drop, power, the gate-level, equivalence and RTL
+checks. Setup misses by 14.1 ps on ten paths into the port adders, hold by 7.9 ps at FF
+on scan-shift paths, and 656 ports have no port buffer. The timing audits behind sdc,
+clocks, constrained and exceptions had not finished after the command's 60 minutes, so
+those four checks were not judged; the configuration now allows twice that. Every miss
+stands in `signoff/pending` with its figure. The flow at the head of `main` is the next
+route's (run P15, judged at global route): control pins in the middle of each issue
+group, a buffer on every data port and a second hold round, which gave -9.0 ps setup and
++5.0 ps hold at global route.
 
 ## Targets and results
 
@@ -41,7 +43,7 @@ round, which gave -9.0 ps setup and +5.0 ps hold at global route.
 | Router markers, DRC, LVS | none | 0 after detailed routing; the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P14 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 of 626 lines, 217 of 217 branches) | 44ad736, P14 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent to the frozen RTL by `make formal` | 44ad736, P14; `tests/formal/run.sh` |
-| Sign-off | SIGNOFF PASS | not yet: in P14 every check but sdc, clocks, constrained, exceptions, goals and record had finished at this commit, and slack and electrical fail as listed | 44ad736, P14 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack and electrical fail as listed; sdc, clocks, constrained and exceptions stopped when the timing audit passed 60 minutes | 44ad736, P14; `runs/signoff.csv` |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
