@@ -29,7 +29,7 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function formal test model doc-images scan cts route final views signoff route-image eco doc-routed-image
+	ci function formal test model doc-images scan cts route final views signoff route-image eco doc-routed-image macro-hold
 
 all: place
 
@@ -111,8 +111,9 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream.py
 		-rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(LOGS)/6_gds.log
 
 # Hand-off views, one corner a session
-# The SS session writes the Liberty, SPEF, SDC and the LEF abstract, the FF
-# session its own Liberty and SPEF, and the shift session the shift SDC.
+# The SS session writes the Liberty, SPEF, SDC and the LEF abstract, the TT
+# and FF sessions their own Liberty and SPEF, and the shift session the shift
+# SDC.
 VIEW_INPUTS := $(BUILD)/6_final.odb flow/views.tcl $(SDC) constraints/$(DESIGN).shift.sdc
 
 $(VIEWS)/$(DESIGN).ss.lib: $(VIEW_INPUTS)
@@ -120,6 +121,9 @@ $(VIEWS)/$(DESIGN).ss.lib: $(VIEW_INPUTS)
 
 $(VIEWS)/$(DESIGN).ff.lib: $(VIEW_INPUTS)
 	VIEW_CORNER=ff VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
+
+$(VIEWS)/$(DESIGN).tt.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=tt VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_tt.log
 
 $(VIEWS)/$(DESIGN).shift.sdc: $(VIEW_INPUTS)
 	VIEW_CORNER=ss VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_shift.log
@@ -130,7 +134,7 @@ route-image: $(REPORTS)/6_final.png
 $(REPORTS)/6_final.png: $(BUILD)/6_final.odb flow/route_image.tcl
 	timeout 600 xvfb-run -a openroad -no_init -no_settings -exit -gui flow/route_image.tcl 2>&1 | tee $(LOGS)/route_image.log
 	@test -s $@
-views: $(VIEWS)/$(DESIGN).ss.lib $(VIEWS)/$(DESIGN).ff.lib $(VIEWS)/$(DESIGN).shift.sdc
+views: $(VIEWS)/$(DESIGN).ss.lib $(VIEWS)/$(DESIGN).tt.lib $(VIEWS)/$(DESIGN).ff.lib $(VIEWS)/$(DESIGN).shift.sdc
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -152,7 +156,12 @@ signoff: final views
 	python3 scripts/check_targets.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN).lef \
 		--report build/signoff/$(DESIGN)/report.json || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(OPENROAD) scripts/macro_pin_hold.tcl || status=1; \
 	exit $$status
+
+# Hold slack at every macro input pin of the final database, at FF
+macro-hold: $(BUILD)/6_final.odb
+	$(OPENROAD) scripts/macro_pin_hold.tcl
 
 # Layout picture and congestion map
 images: $(REPORTS)/3_place.png

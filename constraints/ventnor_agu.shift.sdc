@@ -29,7 +29,8 @@ set core_clock [at_mean_arrival clk]
 set axi_clock [at_mean_arrival axi_clk]
 
 # Scan pins
-# The tester drives and strobes them 4 ns from the clock edge.
+# The tester drives and strobes them 5 ns from the clock edge, half the
+# shift period.
 set_input_delay {*}$core_clock -max 5000 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_clock -max 5000 [get_ports scan_out[*]]

@@ -1,13 +1,14 @@
 # Ventnor-AGU hand-off views, one corner and mode a session
 #
-# VIEW_CORNER (ss or ff) and VIEW_MODE (func or shift) pick the session. The
-# functional sessions write Liberty and SPEF for their corner, the SS one the
-# LEF abstract as well, and each mode at SS writes its SDC.
+# VIEW_CORNER (ss, tt or ff) and VIEW_MODE (func or shift) pick the session.
+# The functional sessions write Liberty and SPEF for their corner, the SS one
+# the LEF abstract as well, and each mode at SS writes its SDC.
 
 source flow/setup.tcl
 
-if {![info exists ::env(VIEW_CORNER)]} {
-    error "VIEW_CORNER must be ss or ff, one corner a session"
+set view_corners {ss SS tt TT ff FF}
+if {![info exists ::env(VIEW_CORNER)] || ![dict exists $view_corners $::env(VIEW_CORNER)]} {
+    error "VIEW_CORNER must be ss, tt or ff, one corner a session"
 }
 set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
@@ -15,10 +16,10 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # One corner only
-# With both corners loaded the fast model takes the slow clock-to-output,
+# With several corners loaded the fast model takes the slow clock-to-output,
 # which hides hold misses at the core.
 define_corners $corner
-foreach lib [cell_libs [dict get $corners $corner] $vt_tags] {
+foreach lib [cell_libs [dict get $view_corners $corner] $vt_tags] {
     read_liberty $lib
 }
 read_liberty $macro_lib
@@ -45,6 +46,9 @@ puts $file [regsub -all -line {^set_driving_cell .*$} $sdc_text ""]
 close $file
 set ::clock_tree_built 1
 read_sdc $view_sdc
+# The copy still sources the budget helper of the sign-off installation, so
+# only the SDC that write_sdc resolves below is handed off.
+file delete $view_sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -69,3 +69,8 @@ output_ns = [0.0, 0.89]
 [[goal]]
 figure = "bench_load_rate"
 min = 3.0
+
+# Outline fixed at RTL freeze: die 205.74 x 105.03 um
+[[goal]]
+figure = "die_area_um2"
+max = 21609
