@@ -29,7 +29,8 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function formal test model doc-images scan cts route final views signoff route-image eco doc-routed-image macro-hold
+	ci function formal test model doc-images scan cts route final views signoff route-image eco doc-routed-image macro-hold \
+	eco-rtl function-eco
 
 all: place
 
@@ -197,6 +198,10 @@ ci-flow: global_place
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
+# The same checks on the RTL with both functional ECOs
+function-eco: eco-rtl
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_eco
+
 # The project's own tests
 test:
 	tests/xcheck/run.sh
@@ -222,13 +227,45 @@ formal:
 ci:
 	@mkdir -p build
 	$(MAKE) function > build/ci_function.log 2>&1 & function_job=$$!; \
+	$(MAKE) function-eco > build/ci_function_eco.log 2>&1 & function_eco_job=$$!; \
 	$(MAKE) formal > build/ci_formal.log 2>&1 & formal_job=$$!; \
 	$(MAKE) ci-flow test; flow_status=$$?; \
 	wait $$function_job; function_status=$$?; \
+	wait $$function_eco_job; function_eco_status=$$?; \
 	wait $$formal_job; formal_status=$$?; \
 	tail -n 3 build/ci_function.log; \
+	tail -n 3 build/ci_function_eco.log; \
 	cat build/ci_formal.log; \
-	test $$flow_status -eq 0 -a $$function_status -eq 0 -a $$formal_status -eq 0
+	test $$flow_status -eq 0 -a $$function_status -eq 0 -a $$function_eco_status -eq 0 -a $$formal_status -eq 0
+
+# Functional ECOs: the frozen RTL, testbench and model copied and patched
+# The copy's design.json names the patched files and adds the ECO's own bench
+# run. JSON has no comments, so the note that make wrote it is in the sources.
+ECO_DIR := build/eco
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_RUNS := +test=starve
+
+eco-rtl: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv model/*.py)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/model
+	cp -r rtl tb $(ECO_DIR)
+	cp model/*.py $(ECO_DIR)/model
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 -s --no-backup-if-mismatch < $$patch; done
+	for file in $$(cd $(ECO_DIR) && ls rtl/*.v tb/*.sv model/*.py); do \
+		sources="$$file$$({ grep -l "^+++ b/$$file" $(ECO_PATCHES) || true; } | sed 's/^/ and /' | tr -d '\n')"; \
+		case $$file in *.py) mark="#";; *) mark="//";; esac; \
+		line=1; head -n 1 $(ECO_DIR)/$$file | grep -q '^#!' && line=2; \
+		sed -i "$${line}i $$mark Written by make eco-rtl from $$sources" $(ECO_DIR)/$$file; \
+	done
+	python3 -c 'import json; \
+	design = json.load(open("design.json")); \
+	design["files"] = ["$(ECO_DIR)/" + name for name in design["files"]]; \
+	design["bench"]["files"] = ["$(ECO_DIR)/" + name for name in design["bench"]["files"]]; \
+	design["bench"]["plusargs"] += "$(ECO_RUNS)".split(","); \
+	design["model"] = "$(ECO_DIR)/" + design["model"]; \
+	json.dump(design, open("$@", "w"), indent=1)'
 
 clean:
 	rm -rf $(BUILD)

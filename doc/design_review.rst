@@ -260,7 +260,9 @@ timing example, and the pin counts and figures of the worked example.
        functional ECO bounds the wait, and the specification defines the loss
        that its counter counts.
      - Bench case of the second ECO with a polling loop on the head's bank
-     - planned
+     - ``test=starve`` passes on the RTL with both ECOs (``make function-eco``):
+       the head leaves 13 cycles after its transfer and every ninth poll is
+       held once. The base revision keeps the limit.
    * - C2
      - medium
      - The ports did not say what ``predict_enable`` = 0 does to replays. A
@@ -313,3 +315,178 @@ timing example, and the pin counts and figures of the worked example.
        block's sign-off holds its own drop to 2%.
      - Static IR drop in sign-off, held to 2% by ``scripts/check_targets.py``
      - P11 and P14: 1.41% on VDD and 1.42% on VSS at TT, within the 2% share
+
+Review of the functional ECO plan
+=================================
+
+The change plan of the two functional ECOs (Functional ECOs: change plan) was
+reviewed before any patch was written, against Ventnor-AGU specification,
+Ventnor-AGU interface and the RTL signals that it names. The revised set was
+worked for the plan's loads A to F and for loads with a negative index or
+displacement, across the wrap from set 63 to set 0 and with a borrow from the
+line below. The mask was worked cycle by cycle through the polling loop, a head
+that leaves in mid-count, a reset, a frozen mask cycle, back-to-back masks and
+a held load's write into the queue. We also ran the reference model with the
+revised set and the mask added to a working copy that is not in the repository,
+so its figures are estimates that no commit reproduces. That copy gives the
+plan's figures on the stated workload (3.658 loads a cycle with the revised
+set, 3.664 with both changes, 3.645 and 0.0142 suppressed lookups a cycle in
+the single-set loop) and its polling example to the cycle. H leaves on
+``dc_ld0`` in cycle 23 and P9 in cycle 32, and over 300 cycles every ninth poll
+leaves 13 cycles after its transfer and the other 249 after four.
+
+The following were checked and found sound. The sets of loads A to F are
+right, and a replay copy still reads VA[11:6]. Every signal that the plan
+names exists, and neither change needs a new port. A mask cycle holds at most
+four loads, and a running cycle always has room for four. The head cannot
+change between its eighth loss and the mask cycle, so one flop and
+``head_way`` give the function of a bank mask. The ``clk`` chains hold 589
+or 590 flops, so a chain of 594 stays well within 5%. In the routed netlist
+each macro read address ends in one to four buffers, which the new set logic
+will drive through as well, and SLVT cells are 2.4% of the placed cells after
+clock tree synthesis, which leaves room for in-place swaps. We did not check
+timing, since the routed slack of the set paths and of the arbitration loop is
+not recorded, nor the ECO scripts, equivalence or the protocol models with the
+mask. No RTL was patched and no bench case was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the plan or reason for none
+     - Test or run
+     - Result
+   * - E1
+     - medium
+     - The plan's polling loop, except that in cycles 28, 36, 44 and so on
+       the scheduler sends four loads that hit on banks 4 to 7 instead of a
+       poll. P9 (transfer in cycle 19) is the head from cycle 23, loses eight
+       times and gets the mask in cycle 31. Stage R then holds those four
+       loads, which all leave, and no bubble slot, since slots reach stage R
+       in cycles 30, 34, 38 and so on. The head finds no free lane and loses,
+       the count starts again, and the next mask falls in cycle 39, on the
+       same phase. P9 never leaves. The model copy with the planned mask still
+       holds it after 400 cycles, with 48 mask cycles and one held load. The
+       plan's own workload run shows the same kind of miss, with the head
+       leaving in 18 of 20 mask cycles. The claim that such a run is short,
+       and the bound of the plan's seventh question, do not hold.
+     - A loss in a mask cycle leaves the count at 7, so the next cycle is
+       masked as well. Every mask cycle that holds a load is one in which the
+       head leaves, so the repeat holds no extra loads. Without a freeze the
+       head then leaves at the latest in the fourth cycle after its eighth
+       loss, because a bubble slot reaches stage R every fourth cycle while
+       the queue holds an entry. In the model copy P9 then leaves in cycle 33,
+       the polling loop is unchanged and the stated workload stays at 3.664.
+       The rule that mask cycles are at least eight cycles apart is dropped.
+     - ``test=starve`` with this sequence, P9 on ``dc_ld0`` in cycle 33.
+       ``check_first_pass`` asserts in every run that a way-known head leaves
+       by the fourth running cycle after its eighth loss in a row.
+     - ``test=starve`` passes on the revised RTL (``make function-eco``), P9 leaving on ``dc_ld0``
+   * - E2
+     - medium
+     - The plan proposes the pipeline model with the mask at a limit of two
+       losses. That model has two load identities, so a head can lose at most
+       once in a row. The load that beats it leaves and waits at least three
+       cycles for its report, and no identity is left to ask for the bank in
+       the next cycle. No mask cycle ever holds a load, and the run would pass
+       without reaching the change. A held load needs three identities at a
+       limit of one loss and four at a limit of two, and three identities
+       already ran past five minutes.
+     - The plan gives a model size that reaches a held load, three identities
+       at a limit of one loss, and states what is left out to stay within
+       five minutes. Cover points for a held load, for a head that leaves on
+       a held lane and for a mask cycle without a free lane. The message
+       model leaves stage R outcomes open already and needs no change.
+     - ``make model``, pipeline model with the mask and the three cover
+       points reached
+     - Open: the pipeline model with the mask has not been run
+   * - E3
+     - low
+     - The plan describes a carry mispredict after the first change as a
+       scaled index with bits set in 11:6, or one that carries with base +
+       disp. A negative index breaks that. With base[11:0] 0xA08, disp 0,
+       index -1 and scale 3, the scaled index has bits 11:6 all set, yet
+       VA[11:0] is 0xA00, which is set 40, the revised set, so the load hits.
+       With base[11:0] 0xA00 the same index gives 0x9F8, set 39, a
+       mispredict by borrow. The example table also gives base above bit 11
+       as 0x0000_7F12_3456, where the worked example has base[47:12] =
+       0x7_F123_4567.
+     - The specification, the interface's counter 3 and the bench's
+       ``carry_of`` state only the comparison of the revised set with
+       VA[11:6], which the plan's first sentence on the check already gives.
+       The table gives base[47:12] in full.
+     - Directed loads of the first change, these two loads added to A to F
+     - ``test=directed`` passes loads A to H on the revised RTL (``make function-eco``)
+   * - E4
+     - low
+     - The plan says the figures at ``RQ_DEPTH`` 48 were the same as at 16.
+       Its 5% and 6% rows show queue maxima of 15 and 16, above the freeze
+       threshold of 12 at depth 16, so those runs froze, which they cannot do
+       at 48. The model copy gives 3.004 loads a cycle with 4.0% frozen
+       cycles at 16 and 3.067 with 0.2% at 48 for 5%, and 2.810 (9.9%)
+       against 2.861 (5.9%) for 6%. The table has no frozen column.
+     - Rows for 16, 32 and 48 with the frozen fraction, and the
+       carry-mispredict fraction where 3.0 stops holding at each depth on the
+       revised workload, as the specification's sweep gives it.
+     - ``python3 model/load_rate.py`` on the revised workload
+     - The plan's table now comes from the patched reference model (``make eco-rtl``, then the copy's ``load_rate.py``)
+   * - E5
+     - low
+     - Ventnor-AGU specification, Stage R outcomes, says that a load with a
+       hit leaves when no lane of higher priority asks for its bank. In the
+       plan's example P9 hits in cycle 22, no lane takes bank 3 ahead of it,
+       and it enters the queue. Counter 2 of Ventnor-AGU interface, Registers,
+       counts stage-R losers, which does not name a held load, and Protocol
+       models says that neither ECO is modelled. None of these is in the
+       plan's list of sections to update.
+     - Stage R outcomes gets a row for a load held by the mask, counter 2 of
+       the interface names held loads, and Protocol models follows E2.
+     - ``test=starve``, counter 2 equal to one plus the held polls
+     - ``test=starve`` passes with counter 2 checked (``make function-eco``). The specification and interface sections are not yet revised
+   * - E6
+     - low
+     - The base misses hold at FF on 49 endpoints, mostly direct scan
+       connections between neighbouring flops, the worst by 7.85 ps from
+       ``verify_buffer.fifo[7]`` to ``fifo[15]`` (run P14). The four new
+       flops are placed beside ``first_lane`` and stitched after it, which
+       makes four new connections of that kind, and the plan's implementation
+       has no hold step for them.
+     - After stitching, the script times hold at FF in ``func`` and
+       ``shift`` and puts hold cells on the new scan inputs, counting any
+       instance that they displace against the move limit.
+     - Sign-off of the ECO revision, hold at FF in both modes, and
+       ``tests/scan/run.sh`` on its netlist
+     - Open: the ECO script on the routed database is not written yet
+
+The plan's questions are answered as follows.
+
+#. The specification reads the table at a set summed from base and
+   displacement with the index ignored, and the requirements describe the set
+   the same way, so the carry of base + disp, as planned, fits both. "The low
+   six address bits" could also be read as the three-term sum, which can carry
+   twice. That would predict load D but not F, and the select form would need
+   a third sum. The architects' approval of the first change settles it.
+#. The stated workload must keep a non-zero carry-mispredict rate, so its
+   section changes with the first ECO. Index-driven mispredicts at 2% keep the
+   rate near 3.46 (3.455 in the model copy). The bench's workload loads use
+   scale 0, so they need index 64 at scale 0, or scale 3.
+#. Head service counts a cycle without a free lane as a loss in so many
+   words, and the fix of E1 relies on it.
+#. The specification counts only running cycles as losses and says nothing of
+   a freeze between them. Clearing the count is safe, because the head leaves
+   in a frozen cycle whenever a verify place is free, and Head service should
+   say so.
+#. The specification asks only that new issue to the head's bank be masked.
+   One flop with ``head_way`` gives that function, since the head cannot change
+   between its eighth loss and the mask cycle.
+#. A held load is a stage-R loser written into the queue, which counter 2
+   counts, so no new event is needed. E5 covers the wording.
+#. Not as planned (E1). With its fix the bound is eight losses in a row and
+   then at most four cycles, without a freeze.
+#. Not at two load identities (E2).
+#. The requirements give one move limit for the revision that carries both
+   ECOs, and the plan's budgets (4 x 50 + 100) add up to it. How the sign-off
+   counts moved instances was not checked.

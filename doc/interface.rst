@@ -454,3 +454,53 @@ Head copy in flight when a freeze starts   The copy holds in its stage. If the h
 Two ports on one address                   Free. Loads and stores are independent, and the
                                            block keeps no order between ports.
 =========================================  ===================================================
+
+Revised behaviour (ECO revision)
+================================
+
+The revision with both functional ECOs keeps every port, the register map and
+all timing above. It differs from the base revision in the set at which a load
+is predicted and in a bound on the wait of the replay head. Where this section
+and the sections above differ, this section holds for that revision.
+
+Predicted set
+-------------
+
+A first pass reads the micro-tags at bits 11:6 of base[11:0] + disp[11:0],
+where disp is sign-extended and the index is left out. A load without a fault
+is a carry mispredict, and counts in counter 3, when that set differs from
+VA[11:6]. So a load with index 0 is never a carry mispredict. For example, base
+0x0000_7F12_3456_7A38 with disp 0x148 and index 0 (VA[11:0] = 0xB80, set 46)
+was a carry mispredict in the base revision, and now leaves four cycles after
+its transfer with the way that the table holds in set 46. The worked example
+with disp 0x170 (VA[11:0] = 0xB80 through an index of 2 at scale 3) is still a
+carry mispredict.
+
+Wait of the replay head
+-----------------------
+
+A loss is a running cycle in which the replay head is way-known, asks at stage
+R and does not leave. After eight losses in a row, the next cycle is a mask
+cycle. In a mask cycle every first pass at stage R that asks for the head's
+bank is held. It does not leave, enters the replay queue behind the head with
+its way known and counts in counter 2, as a bank loser does. The head then
+leaves with hit 1, its way and its bank. If the head still does not leave,
+because every lane leaves with another bank, the cycle is a loss and the next
+cycle is a mask cycle as well. A frozen cycle, a cycle with an empty queue or
+a way-unknown head, a cycle in which the head leaves and ``rst_n`` low each end
+a run of losses.
+
+Without a frozen cycle the head therefore leaves at the latest in the fourth
+cycle after its eighth loss in a row. That replaces the statements of Load
+requests that lanes always win over the head and that the block sets no bound.
+For example, with the line of set 5, way 3 in the table, load H on ``ld0`` and
+a load P0 on ``ld1`` to that line transfer in cycle 10, and from cycle 11 one
+load to the line transfers every cycle on the lowest ready load link. P0
+leaves in cycle 14, and H, which lost to it, leaves in cycle 23. From then on
+every ninth load of the stream is held, and it leaves 13 cycles after its
+transfer as the next head. The others leave four cycles after theirs.
+
+Counter 2 counts the held loads with the other stage-R losers. In Requests
+that meet, "Replay head against new issue" reads for this revision: a way-known
+head has the lowest priority for its bank except in a mask cycle, in which it
+takes its bank from every first pass.
