@@ -198,6 +198,26 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - n/a
      - 55,799
      - 10,331
+   * - P16
+     - 6127fec, db2461f
+     - The P15 flow at eight threads; global route, then detailed route
+     - -9.0
+     - -20.1
+     - +5.0
+     - 0
+     - n/a
+     - 55,799
+     - 10,331
+   * - P17
+     - 6127fec, 774c670
+     - Port buffers at the pins of the 59 inputs that ``buffer_ports`` passed over; global route
+     - -23.3
+     - -104.8
+     - +5.0
+     - 0
+     - n/a
+     - 55,849
+     - 10,336
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -216,4 +236,6 @@ Records:
 - `P11, sign-off on the routed database with its patches <p11_signoff.rst>`_
 - `P12 and P13, port buffers, judged at global route <p12_port_buffers.rst>`_
 - `P14, the committed flow rebuilt, and a whole sign-off run <p14_rebuild_signoff.rst>`_
+- `P14 timing audits, run to their end <p14_timing_audits.rst>`_
 - `P15, control pins in the middle of each issue group <p15_control_pins.rst>`_
+- `P16 and P17, the P15 flow at eight threads, and port buffers at the pins <p17_port_buffers_at_pins.rst>`_
