@@ -72,7 +72,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.hash
 
 # Clock trees, macro clock hookup and repair after the tree
 $(BUILD)/4_cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call update_hash,$< $(COMMON) flow/cts.tcl $(SDC))
+	$(call update_hash,$< $(COMMON) flow/cts.tcl flow/scan.tcl flow/scan_reorder.tcl $(SDC))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log

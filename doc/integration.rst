@@ -20,6 +20,17 @@ that its mean arrival matches that of the ``clk`` tree, and the port budgets
 count from that mean arrival. The core should balance its own trees to the two
 clock pins with the same insertion delay.
 
+Paths between ``clk`` and ``axi_clk`` are timed with the same uncertainty as the
+paths inside each clock, 33 ps for setup and 8 ps for hold. The phase between
+the two rising edges at the block's clock pins must therefore stay within
+those figures, since the block has no other margin for it.
+
+Every input budget has a minimum delay of 0 ps, counted from the mean clock
+arrival at the block's registers (about 330 ps after the clock pin at SS, 190
+ps at FF, run P14). The core must hold each input stable until that time after
+the clock edge. A core register clocked at the same insertion delay meets this
+with its clock-to-output alone.
+
 Resets
 ======
 
@@ -122,11 +133,22 @@ View       Use
 =========  ==================================================================
 GDS        Final layout for assembly
 LEF        Abstract with pins, M7 OBS as described above, and the outline
-Liberty    Timing model of the ports at the sign-off corners
+Liberty    Timing model of the ports at SS, TT and FF, each written in a
+           session of its own
 Netlist    Verilog of the routed design
-SPEF       Parasitics of the routed design
-SDC        The block's constraints for both modes
+SPEF       Parasitics of the routed design at SS, TT and FF
+SDC        The block's constraints for the functional and shift modes, as
+           resolved on the routed block, with no reference to the sign-off
+           installation
 =========  ==================================================================
+
+``make views`` writes the base revision's views to
+``build/ventnor_agu/views``. The ECO revision will have its own set from its
+own routed database, and its Liberty and SPEF must not be mixed with the
+base's. Neither ECO changes a port, a pin or a budget. The first changes which
+set a load reads and so the carry-mispredict rate, the second can hold a load
+for one cycle to let the replay head leave, and both are visible only in the
+cache traffic and the event counters (Ventnor-AGU interface, Revised behaviour).
 
 The ECO revision keeps the macros, pins, clock tree and power grid of the base
 revision, so the LEF and the placement in the core do not change between the

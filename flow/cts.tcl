@@ -32,8 +32,11 @@ set clock_buffers {}
 foreach size {2 4 8 12} {
     lappend clock_buffers BUFx${size}_ASAP7_75t_L
 }
+# Leaves span at most 25 um. A leaf of 12 registers over 31 um reached 72 ps
+# of clock slew at TT, against the 60 ps that sign-off allows (run P14).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_max_diameter 25 \
+    -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -197,6 +200,15 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Scan chains by clock leaf
+# Stitched by location before the tree, four scan links in five crossed
+# leaves, and each such link needs hold delay for the skew between them (run
+# P14, 2,396 hold cells on scan links). Stitched again leaf by leaf, the chains
+# keep their lengths and need few.
+source flow/scan_reorder.tcl
+reorder_scan_chains
+estimate_parasitics -placement
 
 # Setup, then hold with margin, at both corners
 detailed_placement

@@ -218,6 +218,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - n/a
      - 55,849
      - 10,336
+   * - P18
+     - 6127fec, P17 flow with select regions and scan re-stitch
+     - Clock tree; global route stopped with overflow after 24 of 50 iterations
+     - -2.2 (tree)
+     - -2.2 (tree)
+     - +3.0 (tree)
+     - not cleared
+     - n/a
+     - 53,358
+     - 10,051
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -239,3 +249,4 @@ Records:
 - `P14 timing audits, run to their end <p14_timing_audits.rst>`_
 - `P15, control pins in the middle of each issue group <p15_control_pins.rst>`_
 - `P16 and P17, the P15 flow at eight threads, and port buffers at the pins <p17_port_buffers_at_pins.rst>`_
+- `P18, operand select regions and scan chains by clock leaf <p18_select_regions.rst>`_
