@@ -55,7 +55,12 @@ First review
        mean arrival (339.5 to 354.1 ps against 347.0). Routed, the sign-off
        (P10) passes hold at SS and misses it at FF by 7.9 ps on 49 endpoints,
        the worst on scan inputs in the way-miss FIFO, none reported at a
-       macro pin. Macro input pins not yet listed.
+       macro pin. The 1,136 macro input pins of the P14 final database are
+       listed by ``make macro-hold`` (runs/excerpts): the worst is +8.1 ps at
+       FF (``wen_in`` of ``load[1]``'s high-ways macro), and every other macro
+       is at +13.4 ps or more. Closed for the macro pins. The remaining hold
+       misses are on scan and AXI register inputs and stand in the pending
+       list of the sign-off.
    * - R3
      - high
      - A load held in stage B by a freeze used a newer result-bus value than

@@ -247,6 +247,7 @@ Records:
 - `P12 and P13, port buffers, judged at global route <p12_port_buffers.rst>`_
 - `P14, the committed flow rebuilt, and a whole sign-off run <p14_rebuild_signoff.rst>`_
 - `P14 timing audits, run to their end <p14_timing_audits.rst>`_
+- `Hold ECO with incremental routing on the P14 database <p14_hold_eco_route.rst>`_
 - `P15, control pins in the middle of each issue group <p15_control_pins.rst>`_
 - `P16 and P17, the P15 flow at eight threads, and port buffers at the pins <p17_port_buffers_at_pins.rst>`_
 - `P18, operand select regions and scan chains by clock leaf <p18_select_regions.rst>`_

@@ -41,11 +41,12 @@ if {[llength $rows] == 0} {
 # Worst pin of each macro, then every pin under 10 ps
 set output [expr {[info exists ::env(HOLD_OUT)] ? $::env(HOLD_OUT) : "$build_dir/reports/macro_pin_hold.rpt"}]
 set file [open $output w]
-puts $file [format "%-32s %-8s %s" macro pins "worst hold slack at FF (ps)"]
+puts $file "Written by scripts/macro_pin_hold.tcl from [file tail $stage_db] and [file tail $stage_spef], functional mode at FF"
+puts $file [format "%-38s %-5s %s" macro pins "worst hold slack at FF (ps)"]
 foreach inst [lsort -unique [lmap row $rows {lindex $row 0}]] {
     set mine [lsearch -all -inline -exact -index 0 $rows $inst]
     set worst [lindex [lsort -real -index 2 $mine] 0]
-    puts $file [format "%-32s %-8d %.1f (%s)" $inst [llength $mine] [lindex $worst 2] [lindex $worst 1]]
+    puts $file [format "%-38s %-5d %.1f (%s)" $inst [llength $mine] [lindex $worst 2] [lindex $worst 1]]
 }
 puts $file ""
 puts $file "pins under 10 ps:"

@@ -10,19 +10,36 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 
 ![Routed block, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
 
-The block is **not signed off**. It is placed, clock-tree built, routed and streamed to
-GDS, and the whole sign-off run in both modes has been made on it (run P14,
-[runs/p14_rebuild_signoff.rst](runs/p14_rebuild_signoff.rst), the flow of commit
+The block is **not signed off**. The last block that was routed, streamed to GDS and
+put through the whole sign-off run in both modes is run P14
+([runs/p14_rebuild_signoff.rst](runs/p14_rebuild_signoff.rst), the flow of commit
 44ad736 rebuilt from a clean build folder). Its verdict is SIGNOFF FAIL: 22 checks pass,
 among them routing, DRC, LVS, IR drop, power, the gate-level, equivalence and RTL
 checks. Setup misses by 14.1 ps on ten paths into the port adders, hold by 7.9 ps at FF
-on scan-shift paths, and 656 ports have no port buffer. The timing audits behind sdc,
-clocks, constrained and exceptions had not finished after the command's 60 minutes, so
-those four checks were not judged; the configuration now allows twice that. Every miss
-stands in `signoff/pending` with its figure. The flow at the head of `main` is the next
-route's (run P15, judged at global route): control pins in the middle of each issue
-group, a buffer on every data port and a second hold round, which gave -9.0 ps setup and
-+5.0 ps hold at global route.
+on scan-shift paths, and 656 ports have no port buffer. Run to their end with two
+hours a tool ([runs/p14_timing_audits.rst](runs/p14_timing_audits.rst)), the timing
+audits pass sdc, constrained and exceptions on P14, and clocks misses only the clock-pin
+slew at TT on one leaf (72 ps against 60). Every miss stands in `signoff/pending` with
+its figure.
+
+The next routed block is run P16, the flow of db2461f at the committed eight threads,
+which gave -9.0 ps setup and +5.0 ps hold at global route. Its detailed route was still
+running when this was written. Two further changes were judged before routing
+([runs/p17_port_buffers_at_pins.rst](runs/p17_port_buffers_at_pins.rst),
+[runs/p18_select_regions.rst](runs/p18_select_regions.rst)). A buffer at the pin of
+each of the 59 inputs that `buffer_ports` had passed over (P17) gives every data port
+its own driver. The setup misses come from the placement of the operand selects, which
+sit up to 134 um from their select pins beside the result-bus pins, and regions under
+the issue links (P18) moved them but overflowed at global route. Re-stitching the scan
+chains leaf by leaf after the tree cut the tree stage's hold cells from 3,891 to 1,473.
+The flow at the head of `main` holds the P17 buffers, the re-stitch and 25 um clock
+leaves, and has been judged at the tree stage only.
+
+The two functional ECOs are specified, reviewed and written as patches in `eco/`
+([doc/eco_plan.rst](doc/eco_plan.rst)). Their RTL passes the testbench (with
+`test=starve` for the starvation mask), coverage and mutants in CI. The ECO script on
+the routed database, and the routed ECO stage that it needs, do not work yet
+([runs/p14_hold_eco_route.rst](runs/p14_hold_eco_route.rst)).
 
 ## Targets and results
 
@@ -43,7 +60,11 @@ group, a buffer on every data port and a second hold round, which gave -9.0 ps s
 | Router markers, DRC, LVS | none | 0 after detailed routing; the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P14 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 of 626 lines, 217 of 217 branches) | 44ad736, P14 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent to the frozen RTL by `make formal` | 44ad736, P14; `tests/formal/run.sh` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack and electrical fail as listed; sdc, clocks, constrained and exceptions stopped when the timing audit passed 60 minutes | 44ad736, P14; `runs/signoff.csv` |
+| Clock-pin slew at TT, ASAP7 | at most 60 ps | 71.9 ps on 13 of 8,901 clock pins, one leaf of 12 registers over 31 um; listed in `signoff/pending` | 44ad736, P14 (audits run alone) |
+| Port buffers | a buffer at every switching port | 656 ports without one; the P15 flow and later add them, and P17 adds the 59 that `buffer_ports` passed over (not yet routed) | 44ad736, P14 (sign-off); 774c670, P17 |
+| Macro input pin hold at FF | >= 0 | worst +8.1 ps of 1,136 pins (`make macro-hold`, flow extraction) | 44ad736, P14; `runs/excerpts/p14_macro_pin_hold.rpt` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack and electrical fail as listed; sdc, clocks, constrained and exceptions stopped when the timing audit passed 60 minutes, and run alone afterwards passed all but the clock slew | 44ad736, P14; `runs/signoff.csv`, `runs/p14_timing_audits.rst` |
+| ECO revision, function | testbench, 90% coverage, mutants as the base | all 12 bench runs pass with `test=starve`, 100% of 634 lines and 221 branches, mutants 28 of 30 and 20 of 20 | 428a748, `make function-eco` |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
@@ -55,27 +76,33 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off function checks (lock, design, testbench, coverage, mutants)
+on the frozen RTL and on the RTL with both functional ECOs (`make function-eco`),
 beside the flow through global placement, the project's floorplan check, the early
 sign-off on the placed database, the four-state reset check, the load-rate test at
 `RQ_DEPTH` 16 and 48, the target check on its small cases, and the equivalence proofs
 of the two mutants that survive the testbench (`make formal`,
 [tests/formal/README.rst](tests/formal/README.rst)). Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
-`make final` (fill, netlist, DEF, SPEF and GDS), `make views` (Liberty at SS and FF,
-each in its own session, SPEF, SDC and the LEF abstract), `make doc-images`,
+`make final` (fill, netlist, DEF, SPEF and GDS), `make views` (Liberty and SPEF at
+SS, TT and FF, each in its own session, the SDC of each mode and the LEF abstract),
+`make macro-hold` (hold slack at FF at every macro input pin), `make eco-rtl` (the
+frozen RTL, testbench and model copied to `build/eco` with the patches in `eco/`
+applied), `make doc-images`,
 `make doc-routed-image`, and `make model` for the protocol models and the reference
 model. `make signoff` rebuilds every stage from a clean checkout to GDS and views,
 then runs the sign-off command and the project's own checks (scan shift through
 every chain on the final database, the four-state reset check, the load-rate test
 and `scripts/check_targets.py` for the SLVT share, the M7 reservation in the layout
-and the abstract, and the block's 2% share of the IR drop). It takes about five
-hours on 15 cores, most of it in detailed routing, and runs outside CI.
+and the abstract, and the block's 2% share of the IR drop, and the macro pin hold
+list). It takes six to seven hours on 15 cores, most of it in detailed routing and
+the two timing audits of the sign-off, and runs outside CI. It has not yet been run
+as one command from a clean checkout to its end.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off, configured in `signoff/ventnor_agu.toml`), OpenROAD and
 Yosys with `read_slang`, SymbiYosys with Yices, Verilator 5, Icarus Verilog, Python 3, the ASAP7 platform
-under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, and `xvfb-run` with
-ImageMagick's `convert` for the pictures.
+under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, `patch` for
+`make eco-rtl`, and `xvfb-run` with ImageMagick's `convert` for the pictures.
 
 ## Notes
 
