@@ -200,12 +200,22 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 10,331
    * - P16
      - 6127fec, db2461f
-     - The P15 flow at eight threads; global route, then detailed route
+     - The P15 flow at eight threads; global route
      - -9.0
      - -20.1
      - +5.0
      - 0
      - n/a
+     - 55,799
+     - 10,331
+   * - P16
+     - 6127fec, db2461f
+     - Detailed route, 704 SLVT swaps, fill and GDS; sign-off figures
+     - -83.3
+     - -1,688
+     - -1.8
+     - 0
+     - 0
      - 55,799
      - 10,331
    * - P17
@@ -250,4 +260,5 @@ Records:
 - `Hold ECO with incremental routing on the P14 database <p14_hold_eco_route.rst>`_
 - `P15, control pins in the middle of each issue group <p15_control_pins.rst>`_
 - `P16 and P17, the P15 flow at eight threads, and port buffers at the pins <p17_port_buffers_at_pins.rst>`_
+- `P16, detailed route of the P15 flow, sign-off <p16_detailed_route.rst>`_
 - `P18, operand select regions and scan chains by clock leaf <p18_select_regions.rst>`_

@@ -1,0 +1,79 @@
+===============================================
+P16: detailed route of the P15 flow, sign-off
+===============================================
+
+P16 took the flow of db2461f from its global route (-9.0 ps setup, TNS -20.1
+ps, +5.0 ps hold, 55,799 cells, no overflow) through detailed routing, the
+flavour-swap ECO, fill, GDS and views (``make final views``), and then
+through the whole sign-off run.
+
+Detailed routing took 3 hours 22 minutes at twelve threads (19:56 to 23:18),
+with the P18 study and the hold-ECO study beside it for the first two hours.
+Its markers went 31,482, 9,038, 7,600, 612, 77, 18, 16, 16 and 0. The antenna
+check is clean, the 1,072 reserved M7 tracks are free, and the block has
+567,328 um of wire and 744,401 vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS at FF (ps)
+   * - Global route
+     - -9.0
+     - -20.1
+     - +5.0
+   * - Extracted after detailed route
+     - -82.5
+     - -4,997.1
+     - -1.8
+   * - After 704 SLVT swaps (4.2% SLVT)
+     - -83.5
+     - -1,701.7
+     - -1.8
+   * - Sign-off, SS and FF
+     - -83.3 on 92 endpoints
+     - -1,688
+     - -1.8 on 2 endpoints
+
+Routing cost the worst path 73 ps, against 23 ps in P14. It is still the
+store 0 index select. Routed, the port drives 37.7 fF and the select's
+fan-out buffer drives 65 fF to 45 operand muxes, of which the farthest takes
+189 ps (132 ps at global route)::
+
+     1   37.7  165.5  107.1  966.7 ^ iss_st0_index_src[2] (in)
+     4    6.5   24.2   30.0  996.7 ^ _57291_/Y (BUFx12f_ASAP7_75t_SL)
+    45   65.4   26.4   33.1 1100.9 v place6269/Y (BUFx10_ASAP7_75t_SL)
+     1    0.6   34.3  189.3 1290.2 v _57898_/Y (OA222x2_ASAP7_75t_SL)
+                                -83.5   slack (VIOLATED)
+
+Hold at FF is down to two scan connections in the verify buffer, at -1.8 ps
+(TNS -2.6 ps), and hold at TT and SS passes. Every switching port now has a
+buffer, so the port-buffer check passes. A new miss came in: 97 pins at SS
+(95 at TT, 126 at FF) see more than the 320 ps slew limit, the worst 421 ps.
+They are loads of one placement buffer, ``place5929`` (BUFx24), which drives
+104 NOR2 inputs over a wire that global routing had estimated well under the
+limit. Repair at global route needs a slew margin, or a fan-out limit, for
+such nets.
+
+The sign-off run's first checks, eight minutes in::
+
+    FAIL  electrical   7 of 14 items passed, 416 s
+            fail slew/func/SS: 97 pins over; worst _70812_/A 0.4212 ns (at most 0.32)
+            fail pending/port_buffers: nothing fails under the pending row
+    FAIL  slack        33 of 38 items passed, 422 s
+            fail setup/func/SS: -0.083325 ns (at least 0), iss_st0_index_src[2] to
+                 store0.adder.index[15]$_DFF_P_/D; 92 of 19045 endpoints miss, by 1.688 ns in all
+            fail hold/func/FF: -0.001838 ns (at least 0), verify_buffer.fifo[22].register.q[43]$_DFF_P_/QN
+                 to verify_buffer.fifo[7].register.q[31]$_DFF_P_/SI; 2 of 19045 endpoints miss
+
+Lock, size, design, placement, structure, bench, coverage, grid, crossings,
+equiv, parasitics, corners and macros passed as well. The rest of the run
+(the timing audits, DRC, LVS, IR drop, gate-level simulation) was still
+running when this record was written.
+
+For setup P16 is worse than P14 (-14.1 ps after its ECO), so P14 stays the
+best routed database for setup and P16 the best for hold and port buffers.
+Both misses of P16 come from wires that global routing underestimated: the
+operand select fan-outs that span the block, and one wide placement buffer.

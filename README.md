@@ -22,9 +22,13 @@ audits pass sdc, constrained and exceptions on P14, and clocks misses only the c
 slew at TT on one leaf (72 ps against 60). Every miss stands in `signoff/pending` with
 its figure.
 
-The next routed block is run P16, the flow of db2461f at the committed eight threads,
-which gave -9.0 ps setup and +5.0 ps hold at global route. Its detailed route was still
-running when this was written. Two further changes were judged before routing
+The latest routed block is run P16 ([runs/p16_detailed_route.rst](runs/p16_detailed_route.rst)),
+the flow of db2461f at the committed eight threads: -9.0 ps setup and +5.0 ps hold at
+global route, 0 markers after 3 h 22 min of detailed routing, and then -83.3 ps setup
+on 92 endpoints and -1.8 ps hold at FF on 2 in sign-off. Every port has its buffer
+there, but one placement buffer's 104 loads see up to 421 ps of slew (limit 320).
+Routing cost the store 0 select path 73 ps, so P14 stays the best routed database for
+setup and P16 the best for hold. Two further changes were judged before routing
 ([runs/p17_port_buffers_at_pins.rst](runs/p17_port_buffers_at_pins.rst),
 [runs/p18_select_regions.rst](runs/p18_select_regions.rst)). A buffer at the pin of
 each of the 59 inputs that `buffer_ports` had passed over (P17) gives every data port
@@ -45,8 +49,9 @@ the routed database, and the routed ECO stage that it needs, do not work yet
 
 | Target | Required | Measured | Commit, run |
 |---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | -14.1 ps on 10 of 19,045 endpoints (TNS -68.8 ps), issue operands into the stage-B adders; listed in `signoff/pending` | 44ad736, P14 (sign-off) |
-| Hold at FF and TT, 8 ps uncertainty | hold slack >= 0 | -7.9 ps at FF on 49 endpoints and -1.5 ps at TT on 4, mostly direct scan connections; met at SS; listed in `signoff/pending` | 44ad736, P14 (sign-off) |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | -14.1 ps on 10 of 19,045 endpoints (TNS -68.8 ps) in P14, the best so far; -83.3 ps on 92 (TNS -1,688 ps) in P16; issue operand selects into the stage-B adders; listed in `signoff/pending` | 44ad736, P14; db2461f, P16 (sign-off) |
+| Hold at FF and TT, 8 ps uncertainty | hold slack >= 0 | -1.8 ps at FF on 2 scan connections, met at TT and SS (P16); -7.9 ps at FF on 49 in P14; listed in `signoff/pending` | db2461f, P16 (sign-off) |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew 421 ps against 320 on 97 pins at SS, the loads of one placement buffer (P16); met in P14; listed in `signoff/pending` | db2461f, P16 (sign-off) |
 | AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met, +238.3 ps after the ECO (flow timer, extracted) | 44ad736, P14 |
 | Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.460 (testbench workload), 3.462 (reference model) | c30949b, `test=workload`; `python3 model/load_rate.py` |
 | Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460 | this commit, `tests/load_rate/run.sh` |
@@ -57,11 +62,11 @@ the routed database, and the routed ECO stage that it needs, do not work yet
 | SLVT share | at most 25% of cells | 4.0% (2,121 of 53,384) | 44ad736, P14, `check_targets.py` |
 | Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, no wire on them, and the abstract leaves exactly them open | 44ad736, P14, `check_targets.py` |
 | Static IR drop | 3% per rail (block share 2%) | 1.41% on VDD and 1.42% on VSS at TT, macros at 1.5 mW each | 44ad736, P14 (sign-off) |
-| Router markers, DRC, LVS | none | 0 after detailed routing; the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P14 |
+| Router markers, DRC, LVS | none | 0 after detailed routing (P14, P16); the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P14 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 of 626 lines, 217 of 217 branches) | 44ad736, P14 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent to the frozen RTL by `make formal` | 44ad736, P14; `tests/formal/run.sh` |
 | Clock-pin slew at TT, ASAP7 | at most 60 ps | 71.9 ps on 13 of 8,901 clock pins, one leaf of 12 registers over 31 um; listed in `signoff/pending` | 44ad736, P14 (audits run alone) |
-| Port buffers | a buffer at every switching port | 656 ports without one; the P15 flow and later add them, and P17 adds the 59 that `buffer_ports` passed over (not yet routed) | 44ad736, P14 (sign-off); 774c670, P17 |
+| Port buffers | a buffer at every switching port | passes in P16 (656 ports without one in P14); P17 also gives a buffer at the pin to the 59 inputs whose only load was a distant buffer (not yet routed) | db2461f, P16 (sign-off); 774c670, P17 |
 | Macro input pin hold at FF | >= 0 | worst +8.1 ps of 1,136 pins (`make macro-hold`, flow extraction) | 44ad736, P14; `runs/excerpts/p14_macro_pin_hold.rpt` |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack and electrical fail as listed; sdc, clocks, constrained and exceptions stopped when the timing audit passed 60 minutes, and run alone afterwards passed all but the clock slew | 44ad736, P14; `runs/signoff.csv`, `runs/p14_timing_audits.rst` |
 | ECO revision, function | testbench, 90% coverage, mutants as the base | all 12 bench runs pass with `test=starve`, 100% of 634 lines and 221 branches, mutants 28 of 30 and 20 of 20 | 428a748, `make function-eco` |
