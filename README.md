@@ -8,7 +8,7 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
+![Routed block of run P16, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
 
 The block is **not signed off**. The last block that was routed, streamed to GDS and
 put through the whole sign-off run in both modes is run P14
