@@ -69,9 +69,21 @@ The sign-off run's first checks, eight minutes in::
                  to verify_buffer.fifo[7].register.q[31]$_DFF_P_/SI; 2 of 19045 endpoints miss
 
 Lock, size, design, placement, structure, bench, coverage, grid, crossings,
-equiv, parasitics, corners and macros passed as well. The rest of the run
-(the timing audits, DRC, LVS, IR drop, gate-level simulation) was still
-running when this record was written.
+equiv, parasitics, corners, macros, lvs, power, gatesim, routing, mutants, ir
+and drc passed as well. The rtl check failed::
+
+    FAIL  rtl          5 of 6 items passed, 1406 s
+            fail registers: 2649 of 8826 registers' next states differ from the RTL:
+                 event_way_miss, dc_ld2_valid, arbiter.head_way[0], ... and 2644 more
+            note: 76 registers of the RTL have no partner: verify_buffer.place_valid[3][2], ...
+            note: 72 registers of the final netlist have no partner: event_way_miss[0], ...
+
+The synthesised netlist is the one that passed this item in P14 (its stage
+hash is unchanged), and equiv, which compares it with the final netlist,
+passes on P16. This time the check read the RTL along a second, optimised
+path and ran its SAT step with a limit of 100 conflicts (3,000 in P14). The
+cause has not been found, and the item stands in the pending list. The timing
+audits were still running when this record was written.
 
 For setup P16 is worse than P14 (-14.1 ps after its ECO), so P14 stays the
 best routed database for setup and P16 the best for hold and port buffers.
