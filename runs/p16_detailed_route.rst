@@ -81,8 +81,12 @@ and drc passed as well. The rtl check failed::
 The synthesised netlist is the one that passed this item in P14 (its stage
 hash is unchanged), and equiv, which compares it with the final netlist,
 passes on P16. This time the check read the RTL along a second, optimised
-path and ran its SAT step with a limit of 100 conflicts (3,000 in P14). The
-cause has not been found, and the item stands in the pending list. The timing
+path and ran its SAT step with a limit of 100 conflicts (3,000 in P14). Run
+alone (``--only rtl``, 412 s, beside the audits of the whole run) it failed in
+the same way, with the same figures. Its list of points starts with registers that it
+calls unmatched, such as ``arbiter.head_way[0]``, although the final netlist
+holds an instance of that name, as in P14. The cause has not been found, and
+the item stands in the pending list. The timing
 audits were still running when this record was written.
 
 For setup P16 is worse than P14 (-14.1 ps after its ECO), so P14 stays the
