@@ -238,6 +238,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - n/a
      - 53,358
      - 10,051
+   * - P19
+     - 6127fec, P18 flow with the regions at a density of 0.2
+     - Placement failed (DPL-0036): port buffers could not be legalized outside the regions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -261,4 +271,4 @@ Records:
 - `P15, control pins in the middle of each issue group <p15_control_pins.rst>`_
 - `P16 and P17, the P15 flow at eight threads, and port buffers at the pins <p17_port_buffers_at_pins.rst>`_
 - `P16, detailed route of the P15 flow, sign-off <p16_detailed_route.rst>`_
-- `P18, operand select regions and scan chains by clock leaf <p18_select_regions.rst>`_
+- `P18 and P19, operand select regions and scan chains by clock leaf <p18_select_regions.rst>`_

@@ -64,9 +64,16 @@ overflow in P16 and had not cleared it after 24 in P18, at which point the run
 was stopped. Every port's select now sat in one thin band under the north
 pins, with all twelve captured result buses running into it from the east,
 which is the convergence that the architecture names as the block's overflow
-risk. The regions are not kept. The select path needs another form of the
-same idea, such as deeper regions or regions that reach only the select
-decode, judged again at global route.
+risk. The regions are not kept. P19 tried the same regions at a density of 0.2,
+a band 28 um deep, and stopped in placement::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The placer and the legalizer keep every other cell out of a region, and the
+north input buffers, which sit at their pins inside the band, could not be
+legalized outside it. A region for the select must leave room for the port
+buffers, or hold only the select cells that drive the long wires, and it is
+still to be judged at global route.
 
 The scan re-stitch is kept in the flow at the head of main, with the 25 um
 leaves. It cut the tree stage's hold cells from 3,891 to 1,473 and the cell
