@@ -24,9 +24,12 @@ its figure.
 
 The latest routed block is run P16 ([runs/p16_detailed_route.rst](runs/p16_detailed_route.rst)),
 the flow of db2461f at the committed eight threads: -9.0 ps setup and +5.0 ps hold at
-global route, 0 markers after 3 h 22 min of detailed routing, and then -83.3 ps setup
-on 92 endpoints and -1.8 ps hold at FF on 2 in sign-off. Every port has its buffer
-there, but one placement buffer's 104 loads see up to 421 ps of slew (limit 320).
+global route, 0 markers after 3 h 22 min of detailed routing, and then a whole
+sign-off run of 62 minutes with SIGNOFF FAIL: 24 checks pass, among them sdc, clocks,
+constrained and exceptions, whose audits now finish. Setup misses by 83.3 ps on 92
+endpoints and hold by 1.8 ps at FF on 2. Every port has its buffer, but one placement
+buffer's 104 loads see up to 421 ps of slew (limit 320), and the rtl check fails on
+register matching for a reason not yet found.
 Routing cost the store 0 select path 73 ps, so P14 stays the best routed database for
 setup and P16 the best for hold. Two further changes were judged before routing
 ([runs/p17_port_buffers_at_pins.rst](runs/p17_port_buffers_at_pins.rst),
@@ -61,14 +64,14 @@ the routed database, and the routed ECO stage that it needs, do not work yet
 | Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes on it (15 clk chains of 589 and 590 flops, 61 on axi_clk) | 44ad736, P14; `tests/scan/run.sh` |
 | SLVT share | at most 25% of cells | 4.0% (2,121 of 53,384) | 44ad736, P14, `check_targets.py` |
 | Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, no wire on them, and the abstract leaves exactly them open | 44ad736, P14, `check_targets.py` |
-| Static IR drop | 3% per rail (block share 2%) | 1.41% on VDD and 1.42% on VSS at TT, macros at 1.5 mW each | 44ad736, P14 (sign-off) |
+| Static IR drop | 3% per rail (block share 2%) | 1.41% on VDD and 1.42% on VSS at TT, macros at 1.5 mW each (P14 and P16) | 44ad736, P14; db2461f, P16 (sign-off) |
 | Router markers, DRC, LVS | none | 0 after detailed routing (P14, P16); the sign-off's own checker finds no marker, open or short, and DRC and LVS pass | P14 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 of 626 lines, 217 of 217 branches) | 44ad736, P14 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent to the frozen RTL by `make formal` | 44ad736, P14; `tests/formal/run.sh` |
-| Clock-pin slew at TT, ASAP7 | at most 60 ps | 71.9 ps on 13 of 8,901 clock pins, one leaf of 12 registers over 31 um; listed in `signoff/pending` | 44ad736, P14 (audits run alone) |
+| Clock-pin slew at TT, ASAP7 | at most 60 ps | 58.7 ps (P16); 71.9 ps on 13 of 8,901 clock pins in P14, one leaf of 12 registers over 31 um | db2461f, P16 (sign-off); 44ad736, P14 (audits run alone) |
 | Port buffers | a buffer at every switching port | passes in P16 (656 ports without one in P14); P17 also gives a buffer at the pin to the 59 inputs whose only load was a distant buffer (not yet routed) | db2461f, P16 (sign-off); 774c670, P17 |
 | Macro input pin hold at FF | >= 0 | worst +8.1 ps of 1,136 pins (`make macro-hold`, flow extraction) | 44ad736, P14; `runs/excerpts/p14_macro_pin_hold.rpt` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack and electrical fail as listed; sdc, clocks, constrained and exceptions stopped when the timing audit passed 60 minutes, and run alone afterwards passed all but the clock slew | 44ad736, P14; `runs/signoff.csv`, `runs/p14_timing_audits.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical (slew) and rtl fail as listed, and clocks only on two P14 pending rows, now removed (P16, 62 min). P14: 22 passed, its audits stopped at 60 minutes | db2461f, P16; `runs/signoff.csv`; 44ad736, P14 |
 | ECO revision, function | testbench, 90% coverage, mutants as the base | all 12 bench runs pass with `test=starve`, 100% of 634 lines and 221 branches, mutants 28 of 30 and 20 of 20 | 428a748, `make function-eco` |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
