@@ -239,17 +239,13 @@ proc eco_encode_wire {net text block tech} {
     }
 }
 
-# Shapes of a net's wire: the summed sides of its segments, its via count and
-# its box, or "" without a wire. Two wires with the same summary are taken
-# to be the same.
-proc eco_wire_summary {net} {
+# Shapes of a net's wire, each as a via flag and its box
+proc eco_wire_boxes {net} {
+    set boxes {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return ""
+        return $boxes
     }
-    set sides 0
-    set vias 0
-    set box ""
     set path_itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
@@ -257,18 +253,34 @@ proc eco_wire_summary {net} {
     while {[$path_itr getNextPath $path]} {
         while {[$path_itr getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
-            if {[$shape isVia]} {
-                incr vias
-            } else {
-                incr sides [expr {[$shape xMax] - [$shape xMin] + [$shape yMax] - [$shape yMin]}]
-            }
-            if {$box eq ""} {
-                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            } else {
-                lassign $box x1 y1 x2 y2
-                set box [list [expr {min($x1, [$shape xMin])}] [expr {min($y1, [$shape yMin])}] \
-                    [expr {max($x2, [$shape xMax])}] [expr {max($y2, [$shape yMax])}]]
-            }
+            lappend boxes [list [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Shapes of a net's wire: the summed sides of its segments, its via count and
+# its box, or "" without a wire. Two wires with the same summary are taken
+# to be the same.
+proc eco_wire_summary {net} {
+    if {[$net getWire] eq "NULL"} {
+        return ""
+    }
+    set sides 0
+    set vias 0
+    set box ""
+    foreach shape [eco_wire_boxes $net] {
+        lassign $shape via x1 y1 x2 y2
+        if {$via} {
+            incr vias
+        } else {
+            incr sides [expr {$x2 - $x1 + $y2 - $y1}]
+        }
+        if {$box eq ""} {
+            set box [list $x1 $y1 $x2 $y2]
+        } else {
+            lassign $box bx1 by1 bx2 by2
+            set box [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]]
         }
     }
     return [list $sides $vias {*}$box]
@@ -339,15 +351,70 @@ proc eco_route_nets {name nets {rounds 6} {crop 1}} {
         puts "$name: [llength $taken] nets outside the list lost their wires and are routed too: $taken"
     }
 
-    # Scratch session
+    # Scratch session, then the check of the copied wires
+    # The router in the scratch session does not apply every rule against a
+    # held wire: P21 B's hold stage left a wire in the end-of-line keep-out of
+    # a held one, which only a check of the whole database found. After the
+    # copy, a check session therefore runs the router's design rule check
+    # with every wire near the routed nets as a plain wire. Held nets named in
+    # a marker there are freed, every routed net keeps its new wire as a free
+    # net, and the rounds run again. Three checks with markers stop the stage.
     set dir $build_dir/eco_route/$name
     file delete -force $dir
     file mkdir $dir
+    set free [dict create]
+    set result [eco_route_rounds $name $dir route free $rounds $crop]
+    set checked [concat [dict keys $route] [dict keys $free]]
+    for {set check 1} {1} {incr check} {
+        set markers [eco_route_check $name $dir $checked $check]
+        if {[llength $markers] == 0} break
+        if {$check == 3} {
+            error "$name: [llength $markers] design rule markers on the routed nets after $check checks"
+        }
+        set held [dict create]
+        foreach marker $markers {
+            foreach net_name [lindex $marker end] {
+                set net [$block findNet $net_name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+                if {![dict exists $route $net_name]} {
+                    dict set free $net_name 1
+                    dict set held $net_name 1
+                }
+            }
+        }
+        puts "$name: check $check, [llength $markers] markers on the routed nets, [dict size $held] nets in them freed"
+        set again [dict create]
+        foreach net_name [concat [dict keys $route] [dict keys $free]] {
+            dict set again $net_name 1
+        }
+        set none [dict create]
+        lassign [eco_route_rounds $name $dir none again $rounds $crop] - - moved_again
+        set checked [dict keys $again]
+        foreach net_name $checked {
+            if {![dict exists $route $net_name]} {
+                dict set free $net_name 1
+            }
+        }
+        lset result 2 [expr {[lindex $result 2] + $moved_again}]
+    }
+    return [list [dict size $route] [dict size $free] {*}[lrange $result 2 end]]
+}
+
+# Rounds of the scratch-session router
+# route_var names the dict of nets to route from scratch, and free_var the
+# dict of nets that keep their wires but may move; nets freed by markers are
+# added to the second, and nets with pins without access to the first.
+# The routed and freed wires are then copied into the database. Returns the
+# nets routed, the nets freed, the freed wires that changed, the last round
+# and its markers.
+proc eco_route_rounds {name dir route_var free_var rounds crop} {
+    global build_dir
+    upvar 1 $route_var route $free_var free
+    set block [ord::get_db_block]
     set start [clock seconds]
     write_def $dir/eco.def
     puts "$name: scratch DEF [expr {[clock seconds] - $start}] s"
 
-    set free [dict create]
     set markers -1
     for {set round 1} {$round <= $rounds} {incr round} {
         set file [open $dir/nets.tcl w]
@@ -454,6 +521,51 @@ proc eco_route_nets {name nets {rounds 6} {crop 1}} {
     }
     puts "$name: $count wires copied, [dict size $free] free beside the ECO, $moved of them changed"
     return [list [dict size $route] [dict size $free] $moved $round $markers]
+}
+
+# Design rule check of routed wires against the whole database
+# The check session keeps every wire near the named nets as a plain wire and
+# runs the router's check over them (eco_route_scratch.tcl, check mode).
+# Returns the markers that name one of the nets, each as type, layer, box in database
+# units and the nets that it names.
+proc eco_route_check {name dir nets check} {
+    global build_dir
+    set block [ord::get_db_block]
+    set file [open $dir/nets.tcl w]
+    puts $file [list set route_nets {}]
+    puts $file [list set free_nets $nets]
+    puts $file [list set crop 1]
+    puts $file "set guides {"
+    foreach net_name $nets {
+        foreach line [eco_guide_lines [$block findNet $net_name]] {
+            puts $file "    [list $line]"
+        }
+    }
+    puts $file "}"
+    close $file
+    set start [clock seconds]
+    write_def $dir/check.def
+    set status [catch {
+        exec env ECO_ROUTE_DIR=$dir ECO_ROUTE_ROUND=$check ECO_ROUTE_MODE=check \
+            ECO_ROUTE_THREADS=$::thread_count ECO_ROUTE_PASSES=0 \
+            openroad -no_init -exit flow/eco_route_scratch.tcl > $dir/check_$check.log 2>@1
+    } result]
+    set log [read [set file [open $dir/check_$check.log]]]
+    close $file
+    foreach line [regexp -all -inline -line {^round \d+: .*$} $log] {
+        puts "  $line"
+    }
+    if {$status || ![file exists $dir/check_$check.txt]} {
+        error "$name: check session $check failed, see $dir/check_$check.log"
+    }
+    set markers [read [set file [open $dir/check_$check.txt]]]
+    close $file
+    foreach marker $markers {
+        puts "  $name: check $check marker $marker"
+    }
+    puts "$name: check $check of [llength $nets] nets, [llength $markers] markers on them, [expr {[clock seconds] - $start}] s"
+    file copy -force $dir/check_$check.rpt $build_dir/reports/${name}_check_$check.rpt
+    return $markers
 }
 
 # Worst slack and total negative slack at both corners

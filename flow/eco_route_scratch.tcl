@@ -1,16 +1,26 @@
 # Ventnor-AGU routed ECO, scratch session that routes the nets named by eco_route_nets
+#
+# In route mode the session routes the open nets with every other wire held.
+# In check mode (ECO_ROUTE_MODE=check) it routes nothing: every wire near the
+# open nets stays a plain wire, and the router's design rule check runs over
+# them, so that rules which the router does not apply against held wires
+# are checked as well.
 
 source flow/setup.tcl
 source flow/eco_route.tcl
 set dir $::env(ECO_ROUTE_DIR)
 set round $::env(ECO_ROUTE_ROUND)
+set mode [expr {[info exists ::env(ECO_ROUTE_MODE)] ? $::env(ECO_ROUTE_MODE) : "route"}]
+if {$mode ni {route check}} {
+    error "round $round: unknown mode $mode"
+}
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-read_def $dir/eco.def
+read_def $dir/[expr {$mode eq "check" ? "check.def" : "eco.def"}]
 set_thread_count $::env(ECO_ROUTE_THREADS)
 apply_routing_layers
 
@@ -125,6 +135,101 @@ if {$crop} {
         $removed of $cells cells and $grid_removed of $grid_shapes grid shapes removed"
 }
 
+# Check mode
+# Wires that reach the band stay whole and plain, the rest are removed. The
+# check covers the box of the open nets' wires grown by check_margin. A
+# marker counts if it names an open net: a change to the open wires can
+# only break a rule on an open wire or between an open wire and another, and
+# the router names every net of a spacing marker. The crop takes away the
+# cells of held wires that leave the band, so markers on held wires alone
+# (thousands of minimum-area markers on pins that are gone) are not judged.
+# Every cell that an open net reaches is kept.
+if {$mode eq "check"} {
+    set dbu [$block getDefUnits]
+    set check_margin [expr {1 * $dbu}]
+    set path_itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set kept 0
+    set removed_wires 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $open [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set reaches 0
+        $path_itr begin $wire
+        while {!$reaches && [$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {!$crop || [window_touches keep_tiles [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                    set reaches 1
+                    break
+                }
+            }
+        }
+        if {$reaches} {
+            incr kept
+        } else {
+            odb::dbWire_destroy $wire
+            incr removed_wires
+        }
+    }
+    set open_shapes {}
+    foreach net_name [dict keys $open] {
+        lappend open_shapes {*}[lmap shape [eco_wire_boxes [$block findNet $net_name]] {lrange $shape 1 end}]
+    }
+    if {[llength $open_shapes] == 0} {
+        error "round $round: no wire of an open net to check"
+    }
+    set box [lindex $open_shapes 0]
+    foreach shape $open_shapes {
+        lassign $box x1 y1 x2 y2
+        lassign $shape sx1 sy1 sx2 sy2
+        set box [list [expr {min($x1, $sx1)}] [expr {min($y1, $sy1)}] [expr {max($x2, $sx2)}] [expr {max($y2, $sy2)}]]
+    }
+    lassign $box x1 y1 x2 y2
+    set box [list [expr {$x1 - $check_margin}] [expr {$y1 - $check_margin}] \
+        [expr {$x2 + $check_margin}] [expr {$y2 + $check_margin}]]
+    puts "round $round: check of [dict size $open] open nets ([llength $open_shapes] shapes), $kept wires kept whole,\
+        $removed_wires removed, box $box, [expr {[clock seconds] - $start}] s"
+
+    set start [clock seconds]
+    drt::check_drc -box $box -output_file $dir/check_$round.rpt
+    puts "round $round: check [expr {[clock seconds] - $start}] s"
+
+    # Markers near the open wires
+    set file [open $dir/check_$round.rpt]
+    set text [read $file]
+    close $file
+    set all 0
+    set near {}
+    foreach {match type srcs mx1 my1 mx2 my2 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+        incr all
+        set mx1 [expr {round($mx1 * $dbu)}]
+        set my1 [expr {round($my1 * $dbu)}]
+        set mx2 [expr {round($mx2 * $dbu)}]
+        set my2 [expr {round($my2 * $dbu)}]
+        set nets [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]
+        foreach net_name $nets {
+            if {[dict exists $open $net_name] || [dict exists $open [string map {\\ {}} $net_name]]} {
+                lappend near [list [string trim $type] $layer $mx1 $my1 $mx2 $my2 $nets]
+                break
+            }
+        }
+    }
+    if {[regexp -all {violation type:} $text] != $all} {
+        error "round $round: [regexp -all {violation type:} $text] markers in the check, $all read"
+    }
+    set file [open $dir/check_$round.txt w]
+    foreach marker $near {
+        puts $file [list $marker]
+    }
+    close $file
+    puts "round $round: $all markers in the box, [llength $near] of them on an open net"
+    exit
+}
+
 # Held wires
 # Every other net becomes special, with its wire as special wiring, so the
 # router treats it as fixed metal and works only where the open nets run.
@@ -202,15 +307,10 @@ puts "round $round: detailed route [expr {[clock seconds] - $start}] s"
 if {$crop} {
     set outside {}
     foreach net_name [dict keys $open] {
-        set wire [[$block findNet $net_name] getWire]
-        if {$wire eq "NULL"} continue
-        $path_itr begin $wire
-        while {[$path_itr getNextPath $path]} {
-            while {[$path_itr getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {![window_holds route_tiles [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                    lappend outside "$net_name ([$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax])"
-                }
+        foreach shape [eco_wire_boxes [$block findNet $net_name]] {
+            set box [lrange $shape 1 end]
+            if {![window_holds route_tiles {*}$box]} {
+                lappend outside "$net_name ($box)"
             }
         }
     }
