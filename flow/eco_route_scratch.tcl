@@ -137,10 +137,10 @@ if {$crop} {
 
 # Check mode
 # Wires that reach the band stay whole and plain, the rest are removed. The
-# check covers the box of the open nets' wires grown by check_margin. A
-# marker counts if it names an open net: a change to the open wires can
-# only break a rule on an open wire or between an open wire and another, and
-# the router names every net of a spacing marker. The crop takes away the
+# check covers the open nets' wires in tiles (below). A marker counts if it
+# names an open net: a change to the open wires can only break a rule on an
+# open wire or between an open wire and another, and the router names every
+# net of a spacing marker. The crop takes away the
 # cells of held wires that leave the band, so markers on held wires alone
 # (thousands of minimum-area markers on pins that are gone) are not judged.
 # Every cell that an open net reaches is kept.
@@ -181,52 +181,82 @@ if {$mode eq "check"} {
     if {[llength $open_shapes] == 0} {
         error "round $round: no wire of an open net to check"
     }
-    set box [lindex $open_shapes 0]
+    # Tiles
+    # One check over the whole box held 30 GB on P22's hold stage, so the
+    # box is checked in tiles of tile_size, each grown by check_margin. A
+    # tile is checked if an open shape grown by near_margin reaches its core,
+    # and a marker counts in the tile whose core it touches. The check cuts
+    # shapes at the grown tile's edge, which gives false markers there,
+    # check_margin away from the core.
+    set tile_size [expr {20 * $dbu}]
+    set near_margin [expr {$dbu / 2}]
+    set box [lrange [lindex $open_shapes 0] 0 3]
     foreach shape $open_shapes {
         lassign $box x1 y1 x2 y2
         lassign $shape sx1 sy1 sx2 sy2
         set box [list [expr {min($x1, $sx1)}] [expr {min($y1, $sy1)}] [expr {max($x2, $sx2)}] [expr {max($y2, $sy2)}]]
     }
-    lassign $box x1 y1 x2 y2
-    set box [list [expr {$x1 - $check_margin}] [expr {$y1 - $check_margin}] \
-        [expr {$x2 + $check_margin}] [expr {$y2 + $check_margin}]]
-    puts "round $round: check of [dict size $open] open nets ([llength $open_shapes] shapes), $kept wires kept whole,\
-        $removed_wires removed, box $box, [expr {[clock seconds] - $start}] s"
-
-    set start [clock seconds]
-    drt::check_drc -box $box -output_file $dir/check_$round.rpt
-    puts "round $round: check [expr {[clock seconds] - $start}] s"
-
-    # Markers near the open wires
-    set file [open $dir/check_$round.rpt]
-    set text [read $file]
-    close $file
-    set all 0
-    set near {}
-    foreach {match type srcs mx1 my1 mx2 my2 layer} [regexp -all -inline \
-        {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
-        incr all
-        set mx1 [expr {round($mx1 * $dbu)}]
-        set my1 [expr {round($my1 * $dbu)}]
-        set mx2 [expr {round($mx2 * $dbu)}]
-        set my2 [expr {round($my2 * $dbu)}]
-        set nets [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]
-        foreach net_name $nets {
-            if {[dict exists $open $net_name] || [dict exists $open [string map {\\ {}} $net_name]]} {
-                lappend near [list [string trim $type] $layer $mx1 $my1 $mx2 $my2 $nets]
-                break
+    lassign $box box_x1 box_y1 box_x2 box_y2
+    set cores {}
+    for {set tx $box_x1} {$tx <= $box_x2} {incr tx $tile_size} {
+        for {set ty $box_y1} {$ty <= $box_y2} {incr ty $tile_size} {
+            foreach shape $open_shapes {
+                lassign $shape sx1 sy1 sx2 sy2
+                if {$sx1 - $near_margin <= $tx + $tile_size && $sx2 + $near_margin >= $tx
+                    && $sy1 - $near_margin <= $ty + $tile_size && $sy2 + $near_margin >= $ty} {
+                    lappend cores [list $tx $ty [expr {$tx + $tile_size}] [expr {$ty + $tile_size}]]
+                    break
+                }
             }
         }
     }
-    if {[regexp -all {violation type:} $text] != $all} {
-        error "round $round: [regexp -all {violation type:} $text] markers in the check, $all read"
+    puts "round $round: check of [dict size $open] open nets ([llength $open_shapes] shapes), $kept wires kept whole,\
+        $removed_wires removed, [llength $cores] tiles of 20 um in box $box, [expr {[clock seconds] - $start}] s"
+
+    set start [clock seconds]
+    set all 0
+    set near [dict create]
+    set report [open $dir/check_$round.rpt w]
+    foreach core $cores {
+        lassign $core cx1 cy1 cx2 cy2
+        drt::check_drc -box [list [expr {$cx1 - $check_margin}] [expr {$cy1 - $check_margin}] \
+            [expr {$cx2 + $check_margin}] [expr {$cy2 + $check_margin}]] -output_file $dir/check_tile.rpt
+        set file [open $dir/check_tile.rpt]
+        set text [read $file]
+        close $file
+        puts $report "tile $core"
+        puts -nonewline $report $text
+        set count 0
+        foreach {match type srcs mx1 my1 mx2 my2 layer} [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+            incr count
+            set mx1 [expr {round($mx1 * $dbu)}]
+            set my1 [expr {round($my1 * $dbu)}]
+            set mx2 [expr {round($mx2 * $dbu)}]
+            set my2 [expr {round($my2 * $dbu)}]
+            if {$mx1 > $cx2 || $mx2 < $cx1 || $my1 > $cy2 || $my2 < $cy1} continue
+            set nets [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]
+            foreach net_name $nets {
+                if {[dict exists $open $net_name] || [dict exists $open [string map {\\ {}} $net_name]]} {
+                    dict set near [list [string trim $type] $layer $mx1 $my1 $mx2 $my2 $nets] 1
+                    break
+                }
+            }
+        }
+        if {[regexp -all {violation type:} $text] != $count} {
+            error "round $round: [regexp -all {violation type:} $text] markers in tile $core, $count read"
+        }
+        incr all $count
     }
+    close $report
+    puts "round $round: check [expr {[clock seconds] - $start}] s"
+    set near [dict keys $near]
     set file [open $dir/check_$round.txt w]
     foreach marker $near {
         puts $file [list $marker]
     }
     close $file
-    puts "round $round: $all markers in the box, [llength $near] of them on an open net"
+    puts "round $round: $all markers in the tiles, [llength $near] of them on an open net inside a tile's core"
     exit
 }
 
