@@ -55,9 +55,11 @@ set times {}
 # The base's routed repairs in one round: slew and setup with the same
 # margins as its setup ECO, and hold cells with the margin of its hold ECO,
 # which covers the step from estimated to extracted wire on the new nets and
-# on the neighbours that the router moves. The clock tree is the base's, so
-# the base's buffers at delay-chain registers are not added here.
-set setup_margin 10.0
+# on the neighbours that the router moves. Sizing for a setup margin stalled
+# the router in the select corner, in the base (P21 B) and in this stage on
+# P20 C, so only failing endpoints are sized. The clock tree is the base's,
+# so the base's buffers at delay-chain registers are not added here.
+set setup_margin 0.0
 set hold_margin 4.0
 set hold_cell HB1xp67_ASAP7_75t_L
 eco_start
