@@ -1,0 +1,70 @@
+=====================================================
+P22, the routed ECO stages checked against every wire
+=====================================================
+
+P21 B and P21 F left markers on M4 that the sign-off's routing check found and
+the routed ECO stages did not: their scratch router holds every wire beside
+the nets that it routes as special wiring, and it does not apply the
+end-of-line rules of a held wire against a new one. P22 adds a check after
+the wires are copied back, and reruns the ECO stages on P21 F's database.
+
+The check
+=========
+
+``eco_route_nets`` (flow/eco_route.tcl) now ends with a check session in
+the scratch script's check mode (flow/eco_route_scratch.tcl):
+
+* The session is read from a DEF of the whole database after the copy, and
+  cropped as the route rounds are: cells outside a band of 10 gcells around
+  the guides of the routed nets are removed, unless a routed net reaches
+  them. Wires that reach the band stay whole and plain; the rest are
+  removed. No wire is held as special wiring.
+* The router's own check (``drt::check_drc``) runs over tiles of 20 um that
+  a routed wire reaches, each grown by 1 um. A marker counts if it touches a
+  tile's core and names a routed net. A change to the routed wires can only
+  break a rule on one of them or between one of them and another wire, and
+  the router names both nets of a spacing marker. Markers on held wires
+  alone are not judged: the crop takes away the cells of held wires that
+  leave the band, which gives thousands of minimum-area markers on pins that
+  are gone (16,803 in the first test below), and the tile's cut gives
+  false markers at its grown edge.
+* Held nets named by a counted marker are freed, and the route rounds run
+  again with every routed net kept as a free net. After three checks with
+  markers the stage stops with an error.
+
+The first version checked one box over every routed wire. On P22's hold
+stage it held 30 GB and was killed once by the kernel beside the revision's
+route; in tiles the same input needed 4.1 GB and 3 min 14 s.
+
+The check was first run on P21 F's hold-stage database with that stage's 47
+routed and freed nets. It counted exactly the four markers that the
+sign-off's routing check had found, all between
+``clknet_3_6_0_verify_buffer_fifo_19_register_gate_gated_clk_early_delay11141``
+and ``net720`` at (111.6, 40.9) um on M4 (three ``Lef58EolKeepOut``, one
+``Lef58SpacingEndOfLine``), and nothing else on the routed nets.
+
+Run
+===
+
+P22 is P21 F's build (P21 B's stages to the flavour swaps, ECO stages of
+b23ce6c) with the ECO stages, finish and views rebuilt by ``make final views``
+at 126565c, whose stage hashes made only these stages run. Stage times, at
+eight threads beside the revision's dry run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What happened
+     - Time
+   * - ``5_2_eco_setup``
+     - 1 repeater, 2 nets routed in one round; check of 2 nets in 1 tile, 0 markers
+     - 7 min
+   * - ``5_3_eco_hold``
+     - 14 clock-pin buffers, 44 nets; rounds 1 to 3 as in P21 F (2, 1, 0 markers);
+       check 1: the four markers, ``net720`` freed; one round with the 48 nets free,
+       0 markers, one wire changed; check 2: 0 markers on the 48 nets in 25 tiles
+     - 27 min
+   * - ``6_final``, GDS, views
+     - setup +1.3 ps, hold +3.6 ps at FF in the finish report
+     - 11 min
