@@ -399,6 +399,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 4
      - 53,606
      - n/a
+   * - P22
+     - P21 F's swap stage, ECO stages of 126565c (router's check after the copy)
+     - Whole sign-off run: 27 checks pass, routing fails only on its two stale pending rows
+     - +1.8
+     - 0
+     - +3.6
+     - n/a
+     - 0
+     - 53,606
+     - 8,153
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -433,3 +443,4 @@ Records:
 - `P21, where global route loses setup <p21_global_route.rst>`_
 - `P21 B, detailed route and flavour swaps <p21b_detailed_route.rst>`_
 - `P21 B, finish and sign-off <p21b_signoff.rst>`_
+- `P22, the routed ECO stages checked against every wire <p22_signoff.rst>`_

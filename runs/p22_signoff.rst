@@ -68,3 +68,79 @@ eight threads beside the revision's dry run:
    * - ``6_final``, GDS, views
      - setup +1.3 ps, hold +3.6 ps at FF in the finish report
      - 11 min
+
+Sign-off
+========
+
+The first whole sign-off run, ``signoff run signoff/ventnor_agu.toml -j 7
+--record`` at 126565c beside the revision's route (18:21 to 19:01), passed 27
+checks and failed routing only on its two pending rows, since nothing fails
+under them any more: ``rules`` reports 0 violations. The rows were removed
+(6db6e95), and the same command was run again on the same database (19:05 to
+19:48, 43 min):
+
+    SIGNOFF PASS ventnor_agu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - P21 B
+     - P22
+   * - Setup at SS, both modes
+     - +2.0 ps
+     - +1.8 ps (``iss_ld0_base_src[0]`` into ``load[0].port.adder.base[12]``)
+   * - Hold at FF, TT and SS, both modes
+     - +3.6, +8.7 and +17.6 ps
+     - the same; worst a scan link in the verify buffer behind a clock-pin buffer
+   * - Signal slew at SS
+     - 328 ps on 8 pins (limit 320)
+     - 319.8 ps at ``_49610_/A``, 0 pins over
+   * - Clock-pin slew at TT
+     - met
+     - 54.4 ps (limit 60)
+   * - Port skew of ``clk`` at SS
+     - met
+     - 33.4 ps (limit 55.6)
+   * - Routing rules
+     - 6 markers on M4
+     - 0
+   * - Timing audits (sdc, clocks, constrained, exceptions)
+     - pass
+     - pass, 43 min for the whole run
+   * - Wire, cell area, power
+     - 585,311 um, 8,153 um2, 69.2 mW
+     - 585,414 um, 8,153 um2, 69.2 mW
+   * - Static IR drop at TT
+     - 1.42%
+     - 1.41% (VDD), 1.42% (VSS)
+
+The record check wrote the run's figures to runs/signoff.csv. The worst
+setup and hold paths are in runs/excerpts/p22_worst_paths.txt. The slew at
+SS has 0.2 ps to spare and setup 1.8 ps: both are met, and both are thin.
+
+The project's own checks on P22's final database, run beside the second
+sign-off run:
+
+* ``tests/scan/run.sh``: SCAN PASS, 16 chains, 1,245 shift cycles (chains 0 to
+  14 of 589 or 590 flops, chain 15 of 61).
+* ``scripts/check_floorplan.tcl``: all checks passed.
+* ``scripts/macro_pin_hold.tcl``: worst +12.0 ps of 1,136 macro input pins at
+  FF, none under 10 ps (runs/excerpts/p22_macro_pin_hold.rpt).
+* ``scripts/check_targets.py`` with the DEF, the abstract and the report of the
+  first run (the second run emptied its folder when it started; the database
+  is the same): SLVT 3,082 of 53,614 cells (5.7%), no wire above M7, 0 of 1,441
+  M7 segments on the 1,072 reserved tracks, the abstract leaves them open,
+  static drop 1.42%: TARGETS PASS.
+
+What this run is not
+====================
+
+P22 is not one ``make signoff`` from a clean checkout. Its stages up to the
+flavour swaps were built from an empty build folder in the previous session
+with the committed flow (P21, P21 B), the swap stage at b23ce6c (P21 F), and
+the later stages at 126565c, each by make with its stage hash, so every stage
+was built by the committed scripts of its inputs. The whole base takes about
+four hours on this machine (detailed routing 2 h 7 min at 12 threads), and the
+revision adds about three hours of routed stages and its own sign-off, which
+does not fit in one working session beside anything else.

@@ -1,15 +1,15 @@
 name,figure,value
 ventnor_agu,bench_issue_latency,4
 ventnor_agu,bench_load_rate,3.46
-ventnor_agu,cell_area_um2,8153.24
+ventnor_agu,cell_area_um2,8152.93
 ventnor_agu,core_area_um2,20285
 ventnor_agu,die_area_um2,21608.9
 ventnor_agu,excepted_endpoints,0
 ventnor_agu,exceptions,2
 ventnor_agu,hold_slack_ns,0.003571
 ventnor_agu,period_ns,1.111
-ventnor_agu,power_mw,69.1811
-ventnor_agu,setup_slack_ns,0.001999
+ventnor_agu,power_mw,69.1831
+ventnor_agu,setup_slack_ns,0.001773
 ventnor_agu,synth_cells,47615
 ventnor_agu,timed_endpoints,39064
-ventnor_agu,wire_length_um,585311
+ventnor_agu,wire_length_um,585414

@@ -8,31 +8,27 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of run P21 B, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
+![Routed block of run P22, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made.
+The **base revision is signed off**: run P22 gave `SIGNOFF PASS ventnor_agu: 28 passed`
+in one whole sign-off run on its final database (19:05 to 19:48, 43 minutes,
+[runs/p22_signoff.rst](runs/p22_signoff.rst)), and the project's own checks pass on
+that database (scan shift through all 16 chains, the floorplan check, macro pin hold,
+`scripts/check_targets.py`). Setup at SS is met with +1.8 ps, hold with +3.6 ps (FF),
+the signal slew at SS with 319.8 ps against 320, and the routing check finds no
+marker. Release 1.0 has not been made, since the ECO revision has no sign-off verdict
+yet.
 
-The latest whole sign-off run is P21 B ([runs/p21b_signoff.rst](runs/p21b_signoff.rst)),
-built from a clean build with the flow of c2f185e up to detailed routing and the ECO
-stages of d4f1055. Its verdict is SIGNOFF FAIL with 24 checks passed, and **setup now
-passes** at +2.0 ps, with hold at +3.6 ps (FF), the clock-pin slew at TT met, and the
-timing audits, DRC, LVS, gate-level simulation, IR drop, power, equivalence and rtl
-passing. Two misses were left:
-
-- the slew of one BUFx2 net at SS, 328 ps against 320 on 8 of its 11 loads, which the
-  setup ECO stage passed over because its `repair_design` times routed nets on
-  wire-load models. The flavour-swap stage now makes the drivers of pins within 5% of
-  the limit SLVT (b23ce6c). Rebuilt so from P21 B's swap stage (P21 F), slew passes at
-  SS with 319.8 ps at worst, and setup with +1.4 ps, in a sign-off run limited to
-  electrical, slack, routing and clocks.
-- routing markers on M4 where wires of the routed ECO stages meet wires that their
-  cropped router sessions held and did not check against: six in P21 B, four in P21 F
-  at one place, where the hold stage rerouted a delay-chain clock net for its clock-pin
-  buffers. The full detailed route had none. The scratch router needs a check against
-  the whole database after its wires are copied back, which has not been written.
-  These four markers are the only rows left in `signoff/pending`.
+P22 is P21 F's database (P21 B's clean rebuild to detailed routing, the flavour
+swaps of b23ce6c) with the routed ECO stages run again at 126565c. Those stages now
+end with the router's own design rule check on the copied wires, with every wire near
+them as a plain wire: their cropped scratch router holds the neighbouring wires as
+special wiring and does not apply end-of-line rules against them, which left six
+markers in P21 B and four in P21 F. On P21 F's hold stage the check found exactly the
+sign-off's four markers and nothing else; in P22 it freed the held net, one more round
+moved one wire, and the second check was clean.
 
 Setup closed because global route now repairs twice. Run P21
 ([runs/p21_global_route.rst](runs/p21_global_route.rst)) found that the stage's first
@@ -42,52 +38,50 @@ corner then cost 40 ps. A second full repair after the reroute ended the stage a
 -10.7 ps, and 25 SLVT swaps gave +1.6 ps
 ([runs/p21b_detailed_route.rst](runs/p21b_detailed_route.rst)). Sizing on the routed
 database, for margin, stalls the router in that corner (P20 D, P20 E and P21 B,
-[runs/p20e_setup_eco.rst](runs/p20e_setup_eco.rst)), so the setup ECO stage now sizes
-only failing endpoints.
+[runs/p20e_setup_eco.rst](runs/p20e_setup_eco.rst)), so the setup ECO stage sizes
+only failing endpoints, and so does the revision's repair stage since 8ed3d30.
 
-The functional ECO revision was last built on P20 C
-([runs/eco_revision_route.rst](runs/eco_revision_route.rst)): 188 new cells, 24
-removed, none of the base's moved, four new flops on an existing clock leaf, and the
-sign-off's equivalence against the patched synthesis and its frozen check pass. Its 405
-nets were routed to 0 markers. Its repair round was not routed to the end before the
-machine was restarted, and that build was lost with P20 C's database. It has not yet
-been built on P21 B, and it has no sign-off run.
+The functional ECO revision is being built on P22 with the same check
+([runs/eco_revision_route.rst](runs/eco_revision_route.rst)); its first check found 49
+markers on its 507 routed nets, which the route of P20 C's revision could not have
+seen. It has no sign-off run yet.
 
 `make signoff` has not been run as one command from a clean checkout. On this machine
-the base alone takes about three and a half hours to its final database (P21 B:
-placement and tree 30 min, global route 30 min, detailed routing 2 h 7 min, ECO
-stages, finish and views 45 min) and 45 to 85 minutes of sign-off, and the revision
-adds its own routed stages and sign-off.
+the base alone takes about four hours to its final database (placement and tree
+30 min, global route 30 min, detailed routing 2 h 7 min, ECO stages, finish and
+views 45 min) and 43 minutes of sign-off, and the revision adds about three hours of
+routed stages and its own sign-off.
 
 ## Targets and results
 
-Figures of the base revision come from P21 B's whole sign-off run (flow of c2f185e,
-ECO stages of d4f1055) unless the row says otherwise. The ECO revision was last built
-on P20 C and has no sign-off run of its own.
+Figures of the base revision come from P22's SIGNOFF PASS run (P21 B's stages to
+detailed routing, flavour swaps of b23ce6c, ECO stages of 126565c) unless the row says
+otherwise. The ECO revision was last built to the end on P20 C and has no sign-off run
+of its own.
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +2.0 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p21b_worst_paths.txt`) | not judged | P21 B |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | not judged | P21 B |
-| Signal slew, capacitance | Liberty and SDC limits | **missed** in P21 B at SS: 328 ps against 320 on 8 loads of one BUFx2 net; met in P21 F (319.8 ps at SS, checks limited to electrical, slack, routing and clocks); met at TT (301 ps) and FF, capacitance met | not judged | P21 B, P21 F |
-| Clock-pin slew at TT | at most 60 ps | met | not judged | P21 B |
-| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+330 ps) | not judged | P21 B |
-| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload), 3.462 (reference model) | 3.46 | P21 B; `make function-eco` |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | not judged | P22 |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | not judged | P22 |
+| Signal slew, capacitance | Liberty and SDC limits | met: 319.8 ps at SS (limit 320), 301 ps at TT, 315 ps at FF; capacitance at most 15.2 of 23.0 fF | not judged | P22 |
+| Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | not judged | P22 |
+| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+330 ps) | not judged | P22 |
+| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload), 3.462 (reference model) | 3.46 | P22; `make function-eco` |
 | Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | 5d710ad, `make test test-eco` |
-| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P21 B; `make function-eco` |
-| Placed cells | about 48,000 | 47,414 placed (P4); 53,610 routed | 53,638 placed after the ECO on P20 C, 188 new, 24 removed | P21 B; ECO on P20 C |
-| Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan, 50% routed | as the base | P21 B |
-| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes (1,245 cycles) | the four new flops join chain 6 (593 flops, chains 589 to 593), no base cell moved, `scripts/check_revision.tcl` passes on the placed ECO database | P21 B; ECO on P20 C |
-| SLVT share | at most 25% of cells | 5.7% (3,076 of 53,618) | not measured | P21 B, `check_targets.py` |
-| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | not measured | P21 B, `check_targets.py` |
-| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | not judged | P21 B |
-| Router markers, DRC, LVS | none | **missed**: the routers counted 0 markers, but the sign-off's routing check finds 6 on M4 in P21 B and 4 in P21 F where the ECO stages' wires meet held wires; DRC and LVS pass | 0 markers after the route of its 405 nets | P21 B, P21 F; ECO on P20 C |
-| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P21 B; `make function-eco` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P21 B; `make function-eco` |
-| Port buffers | a buffer at every switching port | passes | not judged | P21 B |
-| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | not measured | P21 B, `make macro-hold`, `runs/excerpts/p21b_macro_pin_hold.rpt` |
-| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis) and frozen pass | P21 B; ECO on P20 C, `runs/excerpts/eco_p20c_equiv.txt` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; electrical (slew) and routing fail as above, slack and clocks only on pending rows that no longer fail, since removed | not run | P21 B, 44 min |
+| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P22; `make function-eco` |
+| Placed cells | about 48,000 | 47,414 placed (P4); 53,606 routed | 53,638 placed after the ECO on P20 C, 188 new, 24 removed | P22; ECO on P20 C |
+| Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan, 50% routed | as the base | P22 |
+| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes (1,245 cycles) | the four new flops join chain 6 (593 flops, chains 589 to 593), no base cell moved, `scripts/check_revision.tcl` passes on the placed ECO database | P22; ECO on P20 C |
+| SLVT share | at most 25% of cells | 5.7% (3,082 of 53,614) | not measured | P22, `check_targets.py` |
+| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | not measured | P22, `check_targets.py` |
+| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | not judged | P22 |
+| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | the route of P20 C's revision ended with 0 router markers, before the check existed | P22; ECO on P20 C |
+| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P22; `make function-eco` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; `make function-eco` |
+| Port buffers | a buffer at every switching port | passes | not judged | P22 |
+| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | not measured | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt` |
+| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis) and frozen pass | P22; ECO on P20 C, `runs/excerpts/eco_p20c_equiv.txt` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, at 6db6e95 | not run | P22, 43 min |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
@@ -129,7 +123,7 @@ the four-state reset check, the load-rate tests, the formal proofs, the proof of
 RTL against the synthesised netlist in `tests/rtl_equiv` (which does not yet reach a
 verdict and so fails), `scripts/check_targets.py` on both layouts and abstracts,
 the floorplan check, the macro pin hold list and `make eco-check`. From a clean
-checkout it would take about ten hours on 15 cores, most of it in detailed routing,
+checkout it would take about eight hours on 15 cores, most of it in detailed routing,
 the routed ECO stages and the timing audits, which is longer than one working
 session here. It runs outside CI and has not been run as one command.
 
