@@ -356,9 +356,10 @@ proc eco_route_nets {name nets {rounds 6} {crop 1}} {
     # held wire: P21 B's hold stage left a wire in the end-of-line keep-out of
     # a held one, which only a check of the whole database found. After the
     # copy, a check session therefore runs the router's design rule check
-    # with every wire near the routed nets as a plain wire. Held nets named in
-    # a marker there are freed, every routed net keeps its new wire as a free
-    # net, and the rounds run again. Three checks with markers stop the stage.
+    # with every wire near the routed nets as a plain wire, and counts the
+    # markers between a routed net and a held one. The held nets named in them
+    # are freed, every routed net keeps its new wire as a free net, and the
+    # rounds run again. Three checks with markers stop the stage.
     set dir $build_dir/eco_route/$name
     file delete -force $dir
     file mkdir $dir
@@ -369,7 +370,7 @@ proc eco_route_nets {name nets {rounds 6} {crop 1}} {
         set markers [eco_route_check $name $dir $checked $check]
         if {[llength $markers] == 0} break
         if {$check == 3} {
-            error "$name: [llength $markers] design rule markers on the routed nets after $check checks"
+            error "$name: [llength $markers] design rule markers between routed and held nets after $check checks"
         }
         set held [dict create]
         foreach marker $markers {
@@ -382,7 +383,7 @@ proc eco_route_nets {name nets {rounds 6} {crop 1}} {
                 }
             }
         }
-        puts "$name: check $check, [llength $markers] markers on the routed nets, [dict size $held] nets in them freed"
+        puts "$name: check $check, [llength $markers] markers between routed and held nets, [dict size $held] nets in them freed"
         set again [dict create]
         foreach net_name [concat [dict keys $route] [dict keys $free]] {
             dict set again $net_name 1
@@ -526,8 +527,8 @@ proc eco_route_rounds {name dir route_var free_var rounds crop} {
 # Design rule check of routed wires against the whole database
 # The check session keeps every wire near the named nets as a plain wire and
 # runs the router's check over them (eco_route_scratch.tcl, check mode).
-# Returns the markers that name one of the nets, each as type, layer, box in database
-# units and the nets that it names.
+# Returns the markers that name one of the nets and another net, each as type,
+# layer, box in database units and the nets that it names.
 proc eco_route_check {name dir nets check} {
     global build_dir
     set block [ord::get_db_block]
@@ -563,7 +564,7 @@ proc eco_route_check {name dir nets check} {
     foreach marker $markers {
         puts "  $name: check $check marker $marker"
     }
-    puts "$name: check $check of [llength $nets] nets, [llength $markers] markers on them, [expr {[clock seconds] - $start}] s"
+    puts "$name: check $check of [llength $nets] nets, [llength $markers] markers between them and held nets, [expr {[clock seconds] - $start}] s"
     file copy -force $dir/check_$check.rpt $build_dir/reports/${name}_check_$check.rpt
     return $markers
 }

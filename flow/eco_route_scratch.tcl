@@ -138,12 +138,19 @@ if {$crop} {
 # Check mode
 # Wires that reach the band stay whole and plain, the rest are removed. The
 # check covers the open nets' wires in tiles (below). A marker counts if it
-# names an open net: a change to the open wires can only break a rule on an
-# open wire or between an open wire and another, and the router names every
-# net of a spacing marker. The crop takes away the
-# cells of held wires that leave the band, so markers on held wires alone
-# (thousands of minimum-area markers on pins that are gone) are not judged.
-# Every cell that an open net reaches is kept.
+# names an open net and a held one. The route rounds' router sees the open
+# wires as plain wires and reports the rules on each of them and between
+# them; what it does not apply are some rules between an open wire and a
+# held one, and the router names both nets of such a marker. Markers on
+# held wires alone are not judged either: the crop takes away the cells of
+# held wires that leave the band, which gives thousands of minimum-area
+# markers on pins that are gone. Every cell that an open net reaches is
+# kept. Markers on open wires alone are the router's to report: on the
+# revision's route on P22 this check gave single-net spacing and end-of-line
+# markers that the router did not report, one of them on net5005 at
+# (87.8, 44.5) um on M5, and the same marker stands in P21 F's database,
+# whose sign-off routing check found only the four markers between a routed
+# and a held net.
 if {$mode eq "check"} {
     set dbu [$block getDefUnits]
     set check_margin [expr {1 * $dbu}]
@@ -236,11 +243,14 @@ if {$mode eq "check"} {
             set my2 [expr {round($my2 * $dbu)}]
             if {$mx1 > $cx2 || $mx2 < $cx1 || $my1 > $cy2 || $my2 < $cy1} continue
             set nets [lmap src [regexp -all -inline {net:\S+} $srcs] {string range $src 4 end}]
+            set open_count 0
             foreach net_name $nets {
                 if {[dict exists $open $net_name] || [dict exists $open [string map {\\ {}} $net_name]]} {
-                    dict set near [list [string trim $type] $layer $mx1 $my1 $mx2 $my2 $nets] 1
-                    break
+                    incr open_count
                 }
+            }
+            if {$open_count > 0 && $open_count < [llength $nets]} {
+                dict set near [list [string trim $type] $layer $mx1 $my1 $mx2 $my2 $nets] 1
             }
         }
         if {[regexp -all {violation type:} $text] != $count} {
@@ -256,7 +266,7 @@ if {$mode eq "check"} {
         puts $file [list $marker]
     }
     close $file
-    puts "round $round: $all markers in the tiles, [llength $near] of them on an open net inside a tile's core"
+    puts "round $round: $all markers in the tiles, [llength $near] of them between an open and a held net inside a tile's core"
     exit
 }
 
