@@ -3,7 +3,12 @@
 source flow/setup.tcl
 source flow/eco_route.tcl
 set ::clock_tree_built 1
-set thread_count 8
+
+# Threads
+# The revision's routes run after the base is finished, with nothing beside
+# them, so they take twelve. The scratch router uses the same count, and its
+# result depends on it.
+set thread_count 12
 set build_dir build/${design}_eco
 set stage 5_4_eco_route_nets
 file mkdir $build_dir/reports
