@@ -444,3 +444,4 @@ Records:
 - `P21 B, detailed route and flavour swaps <p21b_detailed_route.rst>`_
 - `P21 B, finish and sign-off <p21b_signoff.rst>`_
 - `P22, the routed ECO stages checked against every wire <p22_signoff.rst>`_
+- `The functional ECO revision on P22, first two routes <p22_eco_revision.rst>`_

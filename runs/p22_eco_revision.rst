@@ -1,0 +1,87 @@
+====================================================
+The functional ECO revision on P22, first two routes
+====================================================
+
+The functional ECO revision is built from the signed-off base database of
+P22 (runs/p22_signoff.rst) by ``make eco-final eco-views``, in P22's build
+folder.
+
+Netlist edit
+============
+
+``make eco-functional`` at 8ed3d30 on P22's ``6_final.odb`` (151 s):
+
+* 188 cells added, 4 of them flops (``arbiter.loss_count[2:0]`` and
+  ``arbiter.starve_mask``), 24 cells and 24 nets removed, no base cell moved.
+* The four flops hang on the existing leaf ``clknet_leaf_2_clk_regs`` and
+  join the chain of ``arbiter.first_lane[1]``, with the existing scan enable
+  net.
+* Set change: low carry and set select with 7 XOR gates on the set bits of
+  loads 0 to 2 and 5 on load 3. Mask change: 13 gates, 3 of them found
+  redundant.
+* 355 nets to route.
+
+These are the figures of the edit on P20 C (runs/eco_revision_route.rst).
+
+First route, stopped
+====================
+
+The nets stage (``flow/eco_functional_route.tcl``) ran at 8ed3d30, at eight
+threads, beside the base's two sign-off runs. It routed 427 nets: the 355
+listed, one left out with a single pin, and 73 whose wires the incremental
+global route took up. Those include the base hold stage's clock-pin buffer
+nets and the delay-chain clock nets that they split, as well as the clock
+leaf of the new flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Markers at its end
+     - Held nets freed
+     - Session
+   * - 1 to 5 (four passes each)
+     - 121, 63, 21, 32, 26
+     - 67, 9, 2, 2, 0
+     - 10 to 15 min each
+   * - 6 (last)
+     - 0
+     -
+     - 15 min
+
+507 wires were copied back (80 held nets freed, 64 of them changed) after
+83 minutes. The check of 126565c then counted every marker that names a
+routed net:
+
+* Check 1, 507 nets in 41 tiles, 6 min: 49 markers, 29 of them between two
+  nets and 20 on one net alone. 22 held nets were freed, and one round with
+  the 529 nets free ended with 0 router markers, 11 wires changed.
+* Check 2, 7 min: 23 markers, 3 between a routed net and a held one
+  (``eco_mask_net_313`` and ``net8219`` on M2, ``net6158`` with ``net6574``
+  and with ``net4559`` on M3) and the same 20 markers on one net alone as in
+  check 1.
+
+The 20 single-net markers are spacing and end-of-line markers on routed
+nets (``net5005`` and ``net729`` on M5, ``net6575`` and ``eco_set_net_169``
+on M3, and a minimum-width marker on ``eco_mask_net_313`` on M2). The router
+saw those wires as plain wires, twice, and reported none of them, and a
+third check could not have cleared them, so the stage would have stopped.
+The marker on ``net5005`` at (87.8, 44.5) um on M5 stands in P21 F's
+database as well, in the first test of the check, and the sign-off's routing
+check of that database found only the four markers between a routed and a
+held net. The check now counts only markers between a routed net and a held
+one (7807c13): that is the router's blind spot, and on P21 F's hold stage the
+check still counts exactly the four sign-off markers. The base stages of
+P22 ran with the earlier rule. They found the same four markers and
+afterwards none on a routed net, so the new rule would have taken the same
+decisions; that reasoning stands in for a rerun, which has not been made.
+
+The run was stopped after check 2.
+
+Second route
+============
+
+The revision's route stages now run at twelve threads (9e56939), since they
+run after the base, with nothing beside them. The route was started again
+at 20:25 with 7807c13's check. Its figures and the revision's sign-off
+follow in this record when they exist.

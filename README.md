@@ -41,10 +41,16 @@ database, for margin, stalls the router in that corner (P20 D, P20 E and P21 B,
 [runs/p20e_setup_eco.rst](runs/p20e_setup_eco.rst)), so the setup ECO stage sizes
 only failing endpoints, and so does the revision's repair stage since 8ed3d30.
 
-The functional ECO revision is being built on P22 with the same check
-([runs/eco_revision_route.rst](runs/eco_revision_route.rst)); its first check found 49
-markers on its 507 routed nets, which the route of P20 C's revision could not have
-seen. It has no sign-off run yet.
+The functional ECO revision is being built on P22
+([runs/p22_eco_revision.rst](runs/p22_eco_revision.rst)). Its netlist edit repeats
+P20 C's (188 cells, 4 flops on an existing leaf, no base cell moved). The first route
+of its 427 nets ended with 0 router markers after 83 minutes, and the check then found
+29 markers between a routed and a held net, which the route of P20 C's revision
+(runs/eco_revision_route.rst) could not have seen. It also counted 20 markers on
+single routed nets that the router did not report, one of which stands in P21 F's
+database too, whose sign-off routing check did not find it; the check now counts only
+markers between a routed and a held net (7807c13), and the route was started again.
+The revision has no sign-off run yet.
 
 `make signoff` has not been run as one command from a clean checkout. On this machine
 the base alone takes about four hours to its final database (placement and tree
