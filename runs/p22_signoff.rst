@@ -20,11 +20,13 @@ the scratch script's check mode (flow/eco_route_scratch.tcl):
   them. Wires that reach the band stay whole and plain; the rest are
   removed. No wire is held as special wiring.
 * The router's own check (``drt::check_drc``) runs over tiles of 20 um that
-  a routed wire reaches, each grown by 1 um. A marker counts if it touches a
-  tile's core and names a routed net. A change to the routed wires can only
-  break a rule on one of them or between one of them and another wire, and
-  the router names both nets of a spacing marker. Markers on held wires
-  alone are not judged: the crop takes away the cells of held wires that
+  a routed wire reaches, each grown by 1 um. At 126565c, with which P22 ran,
+  a marker counted if it touched a tile's core and named a routed net. Since
+  7807c13 it counts only if it names a routed net and a held one, the rules
+  that the router does not apply: the revision's route showed single-net
+  markers on routed nets that the router did not report and the sign-off
+  did not find (runs/p22_eco_revision.rst). Markers on held wires alone are
+  not judged: the crop takes away the cells of held wires that
   leave the band, which gives thousands of minimum-area markers on pins that
   are gone (16,803 in the first test below), and the tile's cut gives
   false markers at its grown edge.
