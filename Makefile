@@ -29,7 +29,7 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function formal test model doc-images scan cts route final views signoff route-image eco eco-setup eco-hold doc-routed-image macro-hold \
+	ci function formal test model doc-images scan cts route final views signoff signoff-base signoff-eco route-image eco eco-setup eco-hold doc-routed-image macro-hold \
 	eco-rtl function-eco eco-functional eco-timing eco-route eco-final eco-views eco-check test-eco
 
 all: place
@@ -166,14 +166,25 @@ eco-hold: $(BUILD)/5_3_eco_hold.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # Sign-off: the command on every level, then the project's own checks
-# Both revisions are judged side by side. Every check runs, whatever the ones
-# before it found; the target fails at the end if any of them failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# signoff-base judges the base revision and signoff-eco the revision with both
+# ECOs, each on its own. signoff builds the base to its views, then runs the
+# base's sign-off beside the revision's routed stages, and the revision's
+# sign-off after them. Every check runs, whatever the ones before it found;
+# a target fails at the end if any of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
-signoff: final views eco-final eco-views
+signoff:
+	$(MAKE) final views
+	status=0; \
+	$(MAKE) signoff-base > build/signoff_base_make.log 2>&1 & base_job=$$!; \
+	$(MAKE) signoff-eco || status=1; \
+	wait $$base_job || status=1; \
+	cat build/signoff_base_make.log; \
+	exit $$status
+
+signoff-base: final views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_base.log 2>&1 & base_job=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & eco_job=$$!; \
 	tests/scan/run.sh $(BUILD)/6_final.odb || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	tests/load_rate/run.sh || status=1; \
@@ -182,12 +193,18 @@ signoff: final views eco-final eco-views
 	tests/rtl_equiv/run.sh $(BUILD)/1_synth.v || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/macro_pin_hold.tcl || status=1; \
-	$(MAKE) eco-check test-eco || status=1; \
 	wait $$base_job || status=1; \
-	wait $$eco_job || status=1; \
-	cat build/signoff_base.log build/signoff_eco.log; \
+	cat build/signoff_base.log; \
 	python3 scripts/check_targets.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN).lef \
 		--report build/signoff/$(DESIGN)/report.json || status=1; \
+	exit $$status
+
+signoff-eco: eco-final eco-views
+	status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_eco.log 2>&1 & eco_job=$$!; \
+	$(MAKE) eco-check test-eco || status=1; \
+	wait $$eco_job || status=1; \
+	cat build/signoff_eco.log; \
 	python3 scripts/check_targets.py --def $(ECO_BUILD)/6_final.def --lef $(ECO_VIEWS)/$(DESIGN).lef \
 		--report build/signoff/$(DESIGN)_eco/report.json || status=1; \
 	exit $$status

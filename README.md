@@ -55,8 +55,8 @@ The revision has no sign-off run yet.
 `make signoff` has not been run as one command from a clean checkout. On this machine
 the base alone takes about four hours to its final database (placement and tree
 30 min, global route 30 min, detailed routing 2 h 7 min, ECO stages, finish and
-views 45 min) and 43 minutes of sign-off, and the revision adds about three hours of
-routed stages and its own sign-off.
+views 45 min) and 43 minutes of sign-off (`make signoff-base`), and the revision
+adds about two hours of routed stages and its own sign-off (`make signoff-eco`).
 
 ## Targets and results
 
@@ -123,15 +123,18 @@ existing leaves, chain balance, scan shift). Other targets are `make macro-hold`
 `make doc-routed-image` and `make model` for the protocol models and the reference
 model.
 
-`make signoff` builds both revisions to GDS and views, runs the sign-off command on
-both side by side and the project's own checks: scan shift through every chain,
+`make signoff` builds both revisions to GDS and views and runs the sign-off command
+and the project's own checks on each: `make signoff-base` on the base revision, beside
+the revision's routed stages, and `make signoff-eco` on the ECO revision after them.
+The own checks are scan shift through every chain,
 the four-state reset check, the load-rate tests, the formal proofs, the proof of the
 RTL against the synthesised netlist in `tests/rtl_equiv` (which does not yet reach a
 verdict and so fails), `scripts/check_targets.py` on both layouts and abstracts,
 the floorplan check, the macro pin hold list and `make eco-check`. From a clean
-checkout it would take about eight hours on 15 cores, most of it in detailed routing,
-the routed ECO stages and the timing audits, which is longer than one working
-session here. It runs outside CI and has not been run as one command.
+checkout `make signoff-base` takes about four hours and three quarters on 15 cores
+(detailed routing 2 h 7 min at 12 threads, sign-off 43 min), and `make signoff`
+about two hours more for the revision's routes and sign-off. Neither runs in CI, and
+neither has been run as one command.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off, configured in `signoff/ventnor_agu.toml` and, for the ECO revision, `signoff/ventnor_agu_eco.toml`), OpenROAD and
