@@ -73,8 +73,11 @@ held net. The check now counts only markers between a routed net and a held
 one (7807c13): that is the router's blind spot, and on P21 F's hold stage the
 check still counts exactly the four sign-off markers. The base stages of
 P22 ran with the earlier rule. They found the same four markers and
-afterwards none on a routed net, so the new rule would have taken the same
-decisions; that reasoning stands in for a rerun, which has not been made.
+afterwards none on a routed net, so the new rule takes the same decisions.
+``make final`` at ef46c5f on a copy of P22's build confirmed it: the
+rerun setup and hold ECO stages wrote databases byte for byte equal to
+P22's (their SPEFs differ only in the date line), so the final stage's hash
+did not change and make left P22's final database as it was.
 
 The run was stopped after check 2.
 

@@ -142,7 +142,10 @@ P22 is not one ``make signoff`` from a clean checkout. Its stages up to the
 flavour swaps were built from an empty build folder in the previous session
 with the committed flow (P21, P21 B), the swap stage at b23ce6c (P21 F), and
 the later stages at 126565c, each by make with its stage hash, so every stage
-was built by the committed scripts of its inputs. The whole base takes about
+was built by the committed scripts of its inputs. The check's rule changed
+after P22 (7807c13); ``make final`` at ef46c5f on a copy of P22's build
+reran the setup and hold ECO stages, which wrote byte-identical databases,
+and left the final database as it was. The whole base takes about
 four hours on this machine (detailed routing 2 h 7 min at 12 threads), and the
 revision adds about three hours of routed stages and its own sign-off, which
 does not fit in one working session beside anything else.
