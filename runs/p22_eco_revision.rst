@@ -85,6 +85,60 @@ Second route
 ============
 
 The revision's route stages now run at twelve threads (9e56939), since they
-run after the base, with nothing beside them. The route was started again
-at 20:25 with 7807c13's check. Its figures and the revision's sign-off
-follow in this record when they exist.
+run after the base, with nothing beside them. ``make eco-final eco-views``
+was started again at 20:25 with 7807c13's check, beside CI and the
+reproduction of P22 for part of the time.
+
+Nets stage, 65 min: the same 427 nets, rounds ending with 121, 63, 21, 32,
+25 and 0 router markers (7 to 10 min each), 507 wires copied.
+
+* Check 1 (3 min 39 s): 29 markers between a routed and a held net, 21 held
+  nets freed; one round with the 526 nets free, 0 router markers, 11 wires
+  changed.
+* Check 2 (3 min 45 s): 0 markers.
+
+Repair stage (``flow/eco_functional_hold.tcl``, 9 min): on the extracted
+wires of the nets stage, setup at SS read -11.8 ps (TNS -72.1) and hold at
+FF +3.6 ps. Repair added or resized 8 cells (estimate +1.0 ps after it), of
+which the legaliser moved one resized cell; 32 nets were routed in one round
+to 0 router markers. Check 1 found 6 markers between them and three held
+clock-tree nets (``delaynet_4_clk``, a leaf of ``load[0].port.a_clk`` and
+``net8443``) against the enables of two replay-queue clock gates; the three
+nets were freed, one round moved one wire, and check 2 found none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, flow timer
+     - Before repair
+     - After repair
+   * - Setup at SS
+     - -11.84 ps, TNS -72.11
+     - -1.14 ps on one endpoint
+   * - Hold at FF
+     - +3.57 ps
+     - +4.04 ps
+   * - Hold at SS
+     - +17.57 ps
+     - +17.57 ps
+
+The endpoint that fails is the enable of ``replay_queue.store[12].register.gate``,
+reached through the starvation mask, as on P20 C. The base has a flavour-swap
+stage on its extracted wires for such last picoseconds; the revision has
+none yet.
+
+Finish and views took 5 minutes (21:38 to 21:43): 53,771 cells, SLVT 5.7%,
+50% utilization, setup -1.1 ps and hold +4.0 ps at FF in the finish report.
+Then, side by side:
+
+* ``make eco-check`` (``scripts/check_revision.tcl`` and scan shift on the
+  revision's final database): REVISION PASS. One base instance moved (the
+  resized ``_81694_``, 54 nm; limit 300), 24 removed; the four new flops sit
+  on ``clknet_leaf_2_clk_regs``, which held 30 flops in the base, and on
+  chain 6; the clk chains hold 589 to 593 flops (0.67% apart). SCAN PASS
+  through all 16 chains in 1,251 shift cycles.
+* ``make test-eco``: load rate 3.460 at ``RQ_DEPTH`` 16 and 48 with the
+  patched RTL, the replay queue at most 11 entries.
+* The revision's sign-off run, ``signoff run signoff/ventnor_agu_eco.toml
+  -j 8 --record``, started at 21:43. Its verdict was not in when this record
+  was written.

@@ -41,16 +41,19 @@ database, for margin, stalls the router in that corner (P20 D, P20 E and P21 B,
 [runs/p20e_setup_eco.rst](runs/p20e_setup_eco.rst)), so the setup ECO stage sizes
 only failing endpoints, and so does the revision's repair stage since 8ed3d30.
 
-The functional ECO revision is being built on P22
+The functional ECO revision is built on P22
 ([runs/p22_eco_revision.rst](runs/p22_eco_revision.rst)). Its netlist edit repeats
 P20 C's (188 cells, 4 flops on an existing leaf, no base cell moved). The first route
-of its 427 nets ended with 0 router markers after 83 minutes, and the check then found
-29 markers between a routed and a held net, which the route of P20 C's revision
-(runs/eco_revision_route.rst) could not have seen. It also counted 20 markers on
-single routed nets that the router did not report, one of which stands in P21 F's
-database too, whose sign-off routing check did not find it; the check now counts only
-markers between a routed and a held net (7807c13), and the route was started again.
-The revision has no sign-off run yet.
+of its 427 nets ended with 0 router markers, and the check then found 29 markers
+between a routed and a held net, which the route of P20 C's revision
+(runs/eco_revision_route.rst) could not have seen, and 20 on single routed nets that
+the router did not report; one of those stands in P21 F's database too, whose sign-off
+routing check did not find it, so the check now counts only markers between a routed
+and a held net (7807c13). The second route, at twelve threads, took 65 minutes for its
+nets and 9 for its repair stage, and both checks ended clean. On the flow's
+extraction the revision misses setup by 1.1 ps on one endpoint (the enable of a
+replay-queue clock gate behind the starvation mask) and meets hold with +4.0 ps. Its
+sign-off run had not finished when this was written.
 
 `make signoff` has not been run as one command from a clean checkout. On this machine
 the base alone takes about four hours to its final database (placement and tree
@@ -62,26 +65,27 @@ adds about two hours of routed stages and its own sign-off (`make signoff-eco`).
 
 Figures of the base revision come from P22's SIGNOFF PASS run (P21 B's stages to
 detailed routing, flavour swaps of b23ce6c, ECO stages of 126565c) unless the row says
-otherwise. The ECO revision was last built to the end on P20 C and has no sign-off run
-of its own.
+otherwise. The ECO revision's figures come from its build on P22 (the run of 9e56939 and
+7807c13's check, runs/p22_eco_revision.rst); its sign-off run had not finished when
+this table was written, so its timing figures are the flow's own.
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | not judged | P22 |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | not judged | P22 |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | **missed** on the flow's extraction: -1.1 ps on one endpoint (enable of `replay_queue.store[12].register.gate`) | P22; ECO on P22 |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | flow's extraction: +17.6 (SS) and +4.0 ps (FF) | P22; ECO on P22 |
 | Signal slew, capacitance | Liberty and SDC limits | met: 319.8 ps at SS (limit 320), 301 ps at TT, 315 ps at FF; capacitance at most 15.2 of 23.0 fF | not judged | P22 |
 | Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | not judged | P22 |
 | AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+330 ps) | not judged | P22 |
 | Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload), 3.462 (reference model) | 3.46 | P22; `make function-eco` |
-| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | 5d710ad, `make test test-eco` |
+| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | 5d710ad, `make test test-eco`; test-eco again with the ECO on P22 |
 | Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P22; `make function-eco` |
-| Placed cells | about 48,000 | 47,414 placed (P4); 53,606 routed | 53,638 placed after the ECO on P20 C, 188 new, 24 removed | P22; ECO on P20 C |
+| Placed cells | about 48,000 | 47,414 placed (P4); 53,606 routed | 53,771 routed, 188 new in the edit, 24 removed | P22; ECO on P22 |
 | Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan, 50% routed | as the base | P22 |
-| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes (1,245 cycles) | the four new flops join chain 6 (593 flops, chains 589 to 593), no base cell moved, `scripts/check_revision.tcl` passes on the placed ECO database | P22; ECO on P20 C |
+| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes (1,245 cycles) | `make eco-check` on the final ECO database: REVISION PASS, 1 base instance moved (limit 300), the four new flops on the existing leaf `clknet_leaf_2_clk_regs` and on chain 6 (chains 589 to 593), scan shift through all 16 chains passes (1,251 cycles) | P22; ECO on P22 |
 | SLVT share | at most 25% of cells | 5.7% (3,082 of 53,614) | not measured | P22, `check_targets.py` |
 | Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | not measured | P22, `check_targets.py` |
 | Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | not judged | P22 |
-| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | the route of P20 C's revision ended with 0 router markers, before the check existed | P22; ECO on P20 C |
+| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | both routes ended with 0 router markers and a clean check | P22; ECO on P22 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P22; `make function-eco` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; `make function-eco` |
 | Port buffers | a buffer at every switching port | passes | not judged | P22 |
