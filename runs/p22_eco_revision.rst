@@ -140,5 +140,35 @@ Then, side by side:
 * ``make test-eco``: load rate 3.460 at ``RQ_DEPTH`` 16 and 48 with the
   patched RTL, the replay queue at most 11 entries.
 * The revision's sign-off run, ``signoff run signoff/ventnor_agu_eco.toml
-  -j 8 --record``, started at 21:43. Its verdict was not in when this record
-  was written.
+  -j 8 --record``, started at 21:43.
+
+Revision sign-off
+=================
+
+Checks that had ended when this was written: lock, size, structure, grid,
+coverage, design, placement, equiv (the revised netlist against the patched
+synthesis), bench, crossings, macros, frozen (ports, pins, pin order,
+outline and clock tree as in P22's database), parasitics, electrical,
+corners, power, ir and gatesim pass. Two fail:
+
+* ``slack``: setup at SS -1.1 ps on 1 of 19,054 endpoints, from
+  ``replay_queue.verify_count[4]`` to the enable of
+  ``replay_queue.store[12].register.gate``, as the flow's extraction read.
+  The base closes such last picoseconds with SLVT swaps on its extracted
+  wires (``make eco``); the revision has no such stage yet.
+* ``lvs``: 4 shorts, each between a held net and the inside of one of the
+  four new flops (``net4757`` with ``arbiter.loss_count[0]``,
+  ``replay_queue.lane_entry[185]`` with ``arbiter.loss_count[2]``, ``_25607_``
+  with ``arbiter.starve_mask``, ``_31123_`` with ``arbiter.loss_count[1]``).
+  In the revision's database each of those nets has an M2 wire, with its
+  M2-M3 via, across the flop's box: the base's router ran them over sites
+  that were empty or filled, and SDFHx1 has M2 shapes inside. The routed ECO
+  stages route only the nets of new cells and hold every other wire, and the
+  check counts markers between two nets, so a held wire over a new cell's
+  own shapes is seen by neither. The base's ECO stages add only buffers and
+  hold cells, whose shapes stay on M1, and the base's LVS passes. The fix is
+  to take up every held net whose wire crosses the box of a new or moved
+  cell on a layer that the cell uses, and to count check markers that name
+  a new cell; neither has been written.
+
+Both misses stand in signoff/pending with their figures.

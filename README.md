@@ -52,8 +52,13 @@ routing check did not find it, so the check now counts only markers between a ro
 and a held net (7807c13). The second route, at twelve threads, took 65 minutes for its
 nets and 9 for its repair stage, and both checks ended clean. On the flow's
 extraction the revision misses setup by 1.1 ps on one endpoint (the enable of a
-replay-queue clock gate behind the starvation mask) and meets hold with +4.0 ps. Its
-sign-off run had not finished when this was written.
+replay-queue clock gate behind the starvation mask) and meets hold with +4.0 ps.
+`make eco-check` passes (one base instance moved, the new flops on an existing leaf,
+scan shift through all 16 chains). Its sign-off run finds the same setup miss and
+**4 LVS shorts**: M2 wires of held nets cross the four new flops, which have M2
+inside, and neither the ECO router, which holds every wire but those of the new
+cells, nor its check, which counts markers between two nets, sees a held wire over a
+new cell. Both misses stand in `signoff/pending`; the revision is not signed off.
 
 `make signoff` has not been run as one command from a clean checkout. On this machine
 the base alone takes about four hours to its final database (placement and tree
@@ -71,7 +76,7 @@ this table was written, so its timing figures are the flow's own.
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | **missed** on the flow's extraction: -1.1 ps on one endpoint (enable of `replay_queue.store[12].register.gate`) | P22; ECO on P22 |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | **missed**: -1.1 ps on 1 of 19,054 endpoints (enable of `replay_queue.store[12].register.gate`), in the sign-off run and on the flow's extraction | P22; ECO on P22 |
 | Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | flow's extraction: +17.6 (SS) and +4.0 ps (FF) | P22; ECO on P22 |
 | Signal slew, capacitance | Liberty and SDC limits | met: 319.8 ps at SS (limit 320), 301 ps at TT, 315 ps at FF; capacitance at most 15.2 of 23.0 fF | not judged | P22 |
 | Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | not judged | P22 |
@@ -85,12 +90,12 @@ this table was written, so its timing figures are the flow's own.
 | SLVT share | at most 25% of cells | 5.7% (3,082 of 53,614) | not measured | P22, `check_targets.py` |
 | Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | not measured | P22, `check_targets.py` |
 | Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | not judged | P22 |
-| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | both routes ended with 0 router markers and a clean check | P22; ECO on P22 |
+| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | **LVS missed**: 4 shorts between held M2 wires and the new flops; DRC passes; both routes ended with 0 router markers and a clean check | P22; ECO on P22 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P22; `make function-eco` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; `make function-eco` |
 | Port buffers | a buffer at every switching port | passes | not judged | P22 |
 | Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | not measured | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt` |
-| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis) and frozen pass | P22; ECO on P20 C, `runs/excerpts/eco_p20c_equiv.txt` |
+| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass | P22; ECO on P22 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, at 6db6e95 | not run | P22, 43 min |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
