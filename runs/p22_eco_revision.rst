@@ -149,14 +149,14 @@ Checks that had ended when this was written: lock, size, structure, grid,
 coverage, design, placement, equiv (the revised netlist against the patched
 synthesis), bench, crossings, macros, frozen (ports, pins, pin order,
 outline and clock tree as in P22's database), parasitics, electrical,
-corners, power, ir and gatesim pass. Two fail:
+corners, power, ir, gatesim, drc, rtl and mutants pass. Three fail:
 
 * ``slack``: setup at SS -1.1 ps on 1 of 19,054 endpoints, from
   ``replay_queue.verify_count[4]`` to the enable of
   ``replay_queue.store[12].register.gate``, as the flow's extraction read.
   The base closes such last picoseconds with SLVT swaps on its extracted
   wires (``make eco``); the revision has no such stage yet.
-* ``lvs``: 4 shorts, each between a held net and the inside of one of the
+* ``lvs`` and ``routing``: 4 shorts, each between a held net and the inside of one of the
   four new flops (``net4757`` with ``arbiter.loss_count[0]``,
   ``replay_queue.lane_entry[185]`` with ``arbiter.loss_count[2]``, ``_25607_``
   with ``arbiter.starve_mask``, ``_31123_`` with ``arbiter.loss_count[1]``).
@@ -171,4 +171,7 @@ corners, power, ir and gatesim pass. Two fail:
   cell on a layer that the cell uses, and to count check markers that name
   a new cell; neither has been written.
 
-Both misses stand in signoff/pending with their figures.
+``routing`` fails on the same cause: 9 ``Short`` markers on M2 between those
+held nets (and ``_25639_``, ``_27814_`` and a gated clock net of the verify
+buffer) and the insides of the new flops. The three misses stand in
+signoff/pending with their figures.

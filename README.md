@@ -55,7 +55,7 @@ extraction the revision misses setup by 1.1 ps on one endpoint (the enable of a
 replay-queue clock gate behind the starvation mask) and meets hold with +4.0 ps.
 `make eco-check` passes (one base instance moved, the new flops on an existing leaf,
 scan shift through all 16 chains). Its sign-off run finds the same setup miss and
-**4 LVS shorts**: M2 wires of held nets cross the four new flops, which have M2
+**4 LVS shorts** (9 short markers in its routing check): M2 wires of held nets cross the four new flops, which have M2
 inside, and neither the ECO router, which holds every wire but those of the new
 cells, nor its check, which counts markers between two nets, sees a held wire over a
 new cell. Both misses stand in `signoff/pending`; the revision is not signed off.
@@ -90,7 +90,7 @@ this table was written, so its timing figures are the flow's own.
 | SLVT share | at most 25% of cells | 5.7% (3,082 of 53,614) | not measured | P22, `check_targets.py` |
 | Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | not measured | P22, `check_targets.py` |
 | Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | not judged | P22 |
-| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | **LVS missed**: 4 shorts between held M2 wires and the new flops; DRC passes; both routes ended with 0 router markers and a clean check | P22; ECO on P22 |
+| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | **missed**: 4 LVS shorts and 9 short markers between held M2 wires and the new flops; DRC passes; both routes ended with 0 router markers and a clean check | P22; ECO on P22 |
 | RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P22; `make function-eco` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; `make function-eco` |
 | Port buffers | a buffer at every switching port | passes | not judged | P22 |
