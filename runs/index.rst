@@ -409,6 +409,26 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 0
      - 53,606
      - 8,153
+   * - P22
+     - as above, pending rows removed (6db6e95)
+     - Whole sign-off run: SIGNOFF PASS, 28 checks
+     - +1.8
+     - 0
+     - +3.6
+     - n/a
+     - 0
+     - 53,606
+     - 8,153
+   * - ECO on P22
+     - P22's final database, revision stages of 9e56939, check of 7807c13
+     - Revision routed, finished; sign-off SIGNOFF FAIL, 26 checks (setup, 4 LVS shorts, 9 short markers)
+     - -1.1
+     - -1.1
+     - +4.0
+     - n/a
+     - 9
+     - 53,771
+     - 8,171
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area

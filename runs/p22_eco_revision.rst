@@ -145,11 +145,19 @@ Then, side by side:
 Revision sign-off
 =================
 
-Checks that had ended when this was written: lock, size, structure, grid,
+The run ended at 22:10 (27 min):
+
+    SIGNOFF FAIL ventnor_agu_eco (not signed off): 26 passed; failed: routing, lvs, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv under ``ventnor_agu_eco``, and its
+equivalence, frozen and goals checks in runs/excerpts/eco_p22_equiv.txt
+(goals: 1 base instance moved of at most 300, latency four cycles, load
+rate 3.46). The timing audits (sdc, clocks, constrained, exceptions) pass.
+Lock, size, structure, grid,
 coverage, design, placement, equiv (the revised netlist against the patched
 synthesis), bench, crossings, macros, frozen (ports, pins, pin order,
 outline and clock tree as in P22's database), parasitics, electrical,
-corners, power, ir, gatesim, drc, rtl and mutants pass. Three fail:
+corners, power, ir, gatesim, drc, rtl, mutants, the four audits and goals pass. Three fail:
 
 * ``slack``: setup at SS -1.1 ps on 1 of 19,054 endpoints, from
   ``replay_queue.verify_count[4]`` to the enable of

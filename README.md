@@ -58,7 +58,9 @@ scan shift through all 16 chains). Its sign-off run finds the same setup miss an
 **4 LVS shorts** (9 short markers in its routing check): M2 wires of held nets cross the four new flops, which have M2
 inside, and neither the ECO router, which holds every wire but those of the new
 cells, nor its check, which counts markers between two nets, sees a held wire over a
-new cell. Both misses stand in `signoff/pending`; the revision is not signed off.
+new cell. Its sign-off verdict is SIGNOFF FAIL with 26 checks passed (goals pass: 1
+base instance moved, latency four cycles); the misses stand in `signoff/pending`, and
+the revision is not signed off.
 
 `make signoff` has not been run as one command from a clean checkout. On this machine
 the base alone takes about four hours to its final database (placement and tree
@@ -72,7 +74,8 @@ Figures of the base revision come from P22's SIGNOFF PASS run (P21 B's stages to
 detailed routing, flavour swaps of b23ce6c, ECO stages of 126565c) unless the row says
 otherwise. The ECO revision's figures come from its build on P22 (the run of 9e56939 and
 7807c13's check, runs/p22_eco_revision.rst); its sign-off run had not finished when
-this table was written, so its timing figures are the flow's own.
+this table was written, so some of its timing figures are the flow's own; its sign-off
+run then ended with SIGNOFF FAIL, 26 passed.
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -95,8 +98,8 @@ this table was written, so its timing figures are the flow's own.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; `make function-eco` |
 | Port buffers | a buffer at every switching port | passes | not judged | P22 |
 | Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | not measured | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt` |
-| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass | P22; ECO on P22 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, at 6db6e95 | not run | P22, 43 min |
+| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass (`runs/excerpts/eco_p22_equiv.txt`) | P22; ECO on P22 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, at 6db6e95 | **SIGNOFF FAIL**, 26 passed; slack, lvs and routing fail as above (rows in `signoff/pending`) | P22, 43 min; ECO on P22, 27 min |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
