@@ -92,8 +92,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Timing ECO by flavour swaps on the routed database
+ECO_SWAP := flow/eco.tcl flow/eco_apply.tcl flow/eco_swap_names.tcl flow/net_names.tcl
 $(BUILD)/5_2_eco.hash: $(BUILD)/5_route.odb FORCE
-	$(call update_hash,$< $(COMMON) flow/eco.tcl flow/eco_apply.tcl flow/net_names.tcl $(SDC))
+	$(call update_hash,$< $(COMMON) $(ECO_SWAP) $(SDC))
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.hash
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log
@@ -190,7 +191,6 @@ signoff-base: final views
 	tests/load_rate/run.sh || status=1; \
 	tests/targets/run.sh || status=1; \
 	tests/formal/run.sh || status=1; \
-	tests/rtl_equiv/run.sh $(BUILD)/1_synth.v || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/macro_pin_hold.tcl || status=1; \
 	wait $$base_job || status=1; \
@@ -365,7 +365,8 @@ eco-timing: $(ECO_BUILD)/reports/base_timing.rpt $(ECO_BUILD)/reports/$(ECO_STAG
 # Routing of the revision: the changed nets first, then hold cells on the new
 # connections, each routed with every other wire held
 $(ECO_BUILD)/5_4_eco_route_nets.hash: $(ECO_BUILD)/$(ECO_STAGE).odb FORCE
-	$(call update_hash,$< $(ECO_BUILD)/$(ECO_STAGE)_nets.txt $(COMMON) flow/eco_functional_route.tcl $(ECO_ROUTE) $(SDC))
+	$(call update_hash,$< $(ECO_BUILD)/$(ECO_STAGE)_nets.txt $(ECO_BUILD)/base_locations.txt $(COMMON) \
+		flow/eco_functional_route.tcl $(ECO_ROUTE) $(SDC))
 
 $(ECO_BUILD)/5_4_eco_route_nets.odb: $(ECO_BUILD)/5_4_eco_route_nets.hash
 	$(OPENROAD) flow/eco_functional_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_4_eco_route_nets.log
@@ -377,6 +378,16 @@ $(ECO_BUILD)/5_4_eco_route.hash: $(ECO_BUILD)/5_4_eco_route_nets.odb FORCE
 $(ECO_BUILD)/5_4_eco_route.odb: $(ECO_BUILD)/5_4_eco_route.hash
 	$(OPENROAD) flow/eco_functional_hold.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_4_eco_route.log
 
+# Flavour swaps on the revision's extracted wires, as in the base
+$(ECO_BUILD)/5_5_eco_swap.hash: $(ECO_BUILD)/5_4_eco_route.odb FORCE
+	$(call update_hash,$< $(COMMON) $(ECO_SWAP) $(SDC))
+
+$(ECO_BUILD)/5_5_eco_swap.odb: $(ECO_BUILD)/5_5_eco_swap.hash
+	ECO_SWAP_DIR=$(ECO_BUILD) ECO_SWAP_FROM=5_4_eco_route ECO_SWAP_STAGE=5_5_eco_swap $(OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(ECO_BUILD)/logs/5_5_eco_swap.log
+	ECO_SWAP_DIR=$(ECO_BUILD) ECO_SWAP_FROM=5_4_eco_route ECO_SWAP_STAGE=5_5_eco_swap $(OPENROAD) flow/eco_apply.tcl 2>&1 \
+		| tee $(ECO_BUILD)/logs/5_5_eco_swap_apply.log
+
 # Finish and views of the revision
 # flow/finish.tcl and flow/views.tcl name the base's folder and stage. They
 # run unchanged from a folder whose build/$(DESIGN) holds links to the
@@ -386,14 +397,14 @@ ECO_RUN := $(ECO_BUILD)/run
 ECO_LINKS := $(ECO_RUN)/$(BUILD)
 ECO_VIEWS := $(ECO_BUILD)/views
 
-$(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/5_4_eco_route.odb FORCE
+$(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/5_5_eco_swap.odb FORCE
 	$(call update_hash,$< $(COMMON) flow/finish.tcl $(SDC))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash
 	rm -rf $(ECO_RUN)
 	mkdir -p $(ECO_LINKS)/reports $(ECO_VIEWS)
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO_RUN)
-	ln -s $(CURDIR)/$(ECO_BUILD)/5_4_eco_route.odb $(ECO_LINKS)/5_3_eco_hold.odb
+	ln -s $(CURDIR)/$(ECO_BUILD)/5_5_eco_swap.odb $(ECO_LINKS)/5_3_eco_hold.odb
 	ln -s $(CURDIR)/$(ECO_BUILD)/reports/5_4_eco_route_nets_drc.rpt $(CURDIR)/$(ECO_BUILD)/reports/5_4_eco_route_drc.rpt \
 		$(ECO_LINKS)/reports
 	cd $(ECO_RUN) && FINISH_ROUTES="5_4_eco_route_nets 5_4_eco_route" $(OPENROAD) flow/finish.tcl 2>&1 \

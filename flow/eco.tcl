@@ -1,8 +1,13 @@
 # Ventnor-AGU timing ECO on the routed database
+#
+# The base runs it on its detailed route (5_route into 5_2_eco). The ECO
+# revision runs it on its last routed stage, with ECO_SWAP_DIR,
+# ECO_SWAP_FROM and ECO_SWAP_STAGE naming its folder and stages.
 
 source flow/setup.tcl
+source flow/eco_swap_names.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/5_route.odb
+load_stage $swap_dir/$swap_from.odb
 
 set block [ord::get_db_block]
 
@@ -10,12 +15,13 @@ source flow/net_names.tcl
 
 # Extracted parasitics at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
-read_spef -corner ss $build_dir/5_2_eco.spef
-read_spef -corner ff $build_dir/5_2_eco.spef
+write_spef $swap_dir/$swap_stage.spef
+read_spef -corner ss $swap_dir/$swap_stage.spef
+read_spef -corner ff $swap_dir/$swap_stage.spef
 read_constraints
 
-set report $build_dir/reports/5_2_eco.rpt
+file mkdir $swap_dir/reports
+set report $swap_dir/reports/$swap_stage.rpt
 close [open $report w]
 foreach command {
     {report_worst_slack -max -digits 1}
@@ -150,7 +156,7 @@ foreach command {
 # Swap list
 # Extraction drops the router's patches from the database in memory, so the
 # swaps are applied to the routed database in a session of their own.
-set file [open $build_dir/5_2_eco_swaps.txt w]
+set file [open $swap_dir/${swap_stage}_swaps.txt w]
 dict for {name master} $::swapped {
     puts $file [list $name $master]
 }

@@ -1,12 +1,13 @@
 # Ventnor-AGU routed ECO, the flavour swaps applied to the routed database
 
 source flow/setup.tcl
+source flow/eco_swap_names.tcl
 read_libraries
-read_db $build_dir/5_route.odb
+read_db $swap_dir/$swap_from.odb
 source flow/net_names.tcl
 
 set block [ord::get_db_block]
-set file [open $build_dir/5_2_eco_swaps.txt]
+set file [open $swap_dir/${swap_stage}_swaps.txt]
 set count 0
 foreach line [split [string trim [read $file]] "\n"] {
     if {$line eq ""} continue
@@ -21,4 +22,4 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 puts "flavour swaps applied: $count"
 
-write_db $build_dir/5_2_eco.odb
+write_db $swap_dir/$swap_stage.odb

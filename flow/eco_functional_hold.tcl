@@ -86,7 +86,7 @@ if {$new_cells > 0} {
     set moved [eco_moved_cells $stage $changed]
     set nets [eco_changed_nets]
     set start [clock seconds]
-    lassign [eco_route_nets $stage $nets] routed freed moved_wires rounds markers
+    lassign [eco_route_nets $stage $nets 6 1 $changed] routed freed moved_wires rounds markers
     lappend times route [expr {[clock seconds] - $start}]
     set route_summary "$routed routed, $freed held nets freed ($moved_wires of them changed), $rounds router rounds, $markers router markers"
 } else {

@@ -104,6 +104,21 @@ foreach inst [$block getInsts] {
         lappend extra [$other getName]
     }
 }
+# Cells that the base lacks, whose insides the router keeps clear of held
+# wires (the functional stage lists the base's cells)
+set base_cells [dict create]
+set file [open $build_dir/base_locations.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+    dict set base_cells [lindex $line 0] 1
+}
+close $file
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [string map {\\ {}} [$inst getName]]]
+        && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend new_cells $inst
+    }
+}
 eco_start
 dict for {name place} $shifted {
     [$block findInst $name] setLocation {*}$place
@@ -113,7 +128,7 @@ puts "$stage: [llength $nets] nets to route ([llength $extra] not listed: $extra
 puts "$stage: [llength $single] nets with one pin left out ($single), [dict size $shifted] cells shifted"
 
 set start [clock seconds]
-lassign [eco_route_nets $stage $nets] routed freed moved_wires rounds markers
+lassign [eco_route_nets $stage $nets 6 1 $new_cells] routed freed moved_wires rounds markers
 set route_time [expr {[clock seconds] - $start}]
 
 # Antennas

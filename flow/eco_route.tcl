@@ -259,6 +259,125 @@ proc eco_wire_boxes {net} {
     return $boxes
 }
 
+# Held nets whose wire crosses one of the given cells
+# A net counts if a shape of its wire comes within the layer's minimum
+# spacing of a pin or obstruction shape of the cell on the same layer. Nets
+# in the dict skip and nets of the cells' own pins are left out.
+proc eco_crossing_nets {cells skip} {
+    set block [ord::get_db_block]
+    set cell_shapes {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set skip [[$iterm getNet] getName] 1
+            }
+        }
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} {
+            error "eco_crossing_nets: [$inst getName] has orientation $orient"
+        }
+        set boxes [lmap obs [$master getObstructions] {list [$obs getTechLayer] $obs}]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    lappend boxes [list [$geometry getTechLayer] $geometry]
+                }
+            }
+        }
+        foreach item $boxes {
+            lassign $item layer box
+            if {$layer eq "NULL"} continue
+            set x1 [$box xMin]
+            set y1 [$box yMin]
+            set x2 [$box xMax]
+            set y2 [$box yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+            }
+            set space [$layer getSpacing]
+            lappend cell_shapes [list [$layer getName] [expr {$x + $x1 - $space}] [expr {$y + $y1 - $space}] \
+                [expr {$x + $x2 + $space}] [expr {$y + $y2 + $space}]]
+        }
+    }
+    # Cell shapes in bins of one micron, and their common box
+    set bin [$block getDefUnits]
+    set bins [dict create]
+    lassign [lrange [lindex $cell_shapes 0] 1 end] all_x1 all_y1 all_x2 all_y2
+    foreach cell_shape $cell_shapes {
+        lassign $cell_shape layer bx1 by1 bx2 by2
+        set all_x1 [expr {min($all_x1, $bx1)}]
+        set all_y1 [expr {min($all_y1, $by1)}]
+        set all_x2 [expr {max($all_x2, $bx2)}]
+        set all_y2 [expr {max($all_y2, $by2)}]
+        for {set ix [expr {$bx1 / $bin}]} {$ix <= $bx2 / $bin} {incr ix} {
+            for {set iy [expr {$by1 / $bin}]} {$iy <= $by2 / $bin} {incr iy} {
+                dict lappend bins $ix,$iy $cell_shape
+            }
+        }
+    }
+    set path_itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set crosses 0
+        $path_itr begin $wire
+        while {!$crosses && [$path_itr getNextPath $path]} {
+            while {[$path_itr getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                set x1 [$shape xMin]
+                set y1 [$shape yMin]
+                set x2 [$shape xMax]
+                set y2 [$shape yMax]
+                if {$x1 >= $all_x2 || $x2 <= $all_x1 || $y1 >= $all_y2 || $y2 <= $all_y1} continue
+                set near {}
+                for {set ix [expr {max($x1, $all_x1) / $bin}]} {$ix <= min($x2, $all_x2) / $bin} {incr ix} {
+                    for {set iy [expr {max($y1, $all_y1) / $bin}]} {$iy <= min($y2, $all_y2) / $bin} {incr iy} {
+                        if {[dict exists $bins $ix,$iy]} {
+                            lappend near {*}[dict get $bins $ix,$iy]
+                        }
+                    }
+                }
+                set shape_layers {}
+                foreach cell_shape $near {
+                    lassign $cell_shape layer bx1 by1 bx2 by2
+                    if {$x1 >= $bx2 || $x2 <= $bx1 || $y1 >= $by2 || $y2 <= $by1} continue
+                    if {$shape_layers eq ""} {
+                        if {[$shape isVia]} {
+                            set via [$shape getTechVia]
+                            if {$via eq "NULL"} {
+                                set via [$shape getVia]
+                            }
+                            set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                        } else {
+                            set shape_layers [list [[$shape getTechLayer] getName]]
+                        }
+                    }
+                    if {$layer in $shape_layers} {
+                        set crosses 1
+                        break
+                    }
+                }
+                if {$crosses} break
+            }
+        }
+        if {$crosses} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
 # Shapes of a net's wire: the summed sides of its segments, its via count and
 # its box, or "" without a wire. Two wires with the same summary are taken
 # to be the same.
@@ -303,7 +422,16 @@ proc eco_wire_summary {net} {
 # copied back from the scratch session's DEF. With crop set, the scratch
 # session keeps only the cells and wires near the guides of the open nets,
 # and a round whose wires leave that window is routed again in full.
-proc eco_route_nets {name nets {rounds 6} {crop 1}} {
+#
+# cells names new or resized cells whose insides the router must keep clear
+# of held wires. The scratch router takes held wires and cells alike as
+# fixed and reports no marker between them, and the revision's route on P22
+# left four held M2 wires across its new SDFHx1 flops, which have M2 inside.
+# Held nets with a wire over one of these cells on a layer that it uses are
+# therefore freed from the first round, and the check counts markers between
+# one of them and a held net. The base's stages name no cells: their
+# database (P22) was routed and signed off without this, with no short.
+proc eco_route_nets {name nets {rounds 6} {crop 1} {cells {}}} {
     global build_dir
     set block [ord::get_db_block]
     set route [dict create]
@@ -364,10 +492,18 @@ proc eco_route_nets {name nets {rounds 6} {crop 1}} {
     file delete -force $dir
     file mkdir $dir
     set free [dict create]
+    if {[llength $cells] > 0} {
+        set crossing [eco_crossing_nets $cells $route]
+        foreach net_name $crossing {
+            dict set free $net_name 1
+        }
+        puts "$name: [llength $crossing] held nets with a wire over the [llength $cells] new or resized cells freed: $crossing"
+    }
     set result [eco_route_rounds $name $dir route free $rounds $crop]
     set checked [concat [dict keys $route] [dict keys $free]]
+    set cell_names [lmap inst $cells {$inst getName}]
     for {set check 1} {1} {incr check} {
-        set markers [eco_route_check $name $dir $checked $check]
+        set markers [eco_route_check $name $dir $checked $check $cell_names]
         if {[llength $markers] == 0} break
         if {$check == 3} {
             error "$name: [llength $markers] design rule markers between routed and held nets after $check checks"
@@ -527,14 +663,16 @@ proc eco_route_rounds {name dir route_var free_var rounds crop} {
 # Design rule check of routed wires against the whole database
 # The check session keeps every wire near the named nets as a plain wire and
 # runs the router's check over them (eco_route_scratch.tcl, check mode).
-# Returns the markers that name one of the nets and another net, each as type,
-# layer, box in database units and the nets that it names.
-proc eco_route_check {name dir nets check} {
+# Returns the markers that name one of the nets and another net, or one of
+# the named cells and a net other than the named ones, each as type, layer,
+# box in database units and the nets that it names.
+proc eco_route_check {name dir nets check {cells {}}} {
     global build_dir
     set block [ord::get_db_block]
     set file [open $dir/nets.tcl w]
     puts $file [list set route_nets {}]
     puts $file [list set free_nets $nets]
+    puts $file [list set new_cells $cells]
     puts $file [list set crop 1]
     puts $file "set guides {"
     foreach net_name $nets {

@@ -26,6 +26,7 @@ apply_routing_layers
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set new_cells {}
 source $dir/nets.tcl
 set open [dict create]
 foreach net_name [concat $route_nets $free_nets] {
@@ -150,8 +151,14 @@ if {$crop} {
 # markers that the router did not report, one of them on net5005 at
 # (87.8, 44.5) um on M5, and the same marker stands in P21 F's database,
 # whose sign-off routing check found only the four markers between a routed
-# and a held net.
+# and a held net. A marker between a held net and one of the new or
+# resized cells that eco_route_nets names counts as well, since the router
+# takes both as fixed.
 if {$mode eq "check"} {
+    set new_cell_names [dict create]
+    foreach inst_name $new_cells {
+        dict set new_cell_names [string map {\\ {}} $inst_name] 1
+    }
     set dbu [$block getDefUnits]
     set check_margin [expr {1 * $dbu}]
     set path_itr [odb::new_dbWirePathItr]
@@ -251,6 +258,14 @@ if {$mode eq "check"} {
             }
             if {$open_count > 0 && $open_count < [llength $nets]} {
                 dict set near [list [string trim $type] $layer $mx1 $my1 $mx2 $my2 $nets] 1
+            } elseif {$open_count < [llength $nets]} {
+                # A held net against a new or resized cell
+                foreach src [regexp -all -inline {inst:\S+} $srcs] {
+                    set inst_name [string range $src 5 end]
+                    if {[dict exists $new_cell_names [string map {\\ {}} $inst_name]]} {
+                        dict set near [list [string trim $type] $layer $mx1 $my1 $mx2 $my2 $nets] 1
+                    }
+                }
             }
         }
         if {[regexp -all {violation type:} $text] != $count} {

@@ -139,10 +139,12 @@ model.
 and the project's own checks on each: `make signoff-base` on the base revision, beside
 the revision's routed stages, and `make signoff-eco` on the ECO revision after them.
 The own checks are scan shift through every chain,
-the four-state reset check, the load-rate tests, the formal proofs, the proof of the
-RTL against the synthesised netlist in `tests/rtl_equiv` (which does not yet reach a
-verdict and so fails), `scripts/check_targets.py` on both layouts and abstracts,
-the floorplan check, the macro pin hold list and `make eco-check`. From a clean
+the four-state reset check, the load-rate tests, the formal proofs,
+`scripts/check_targets.py` on both layouts and abstracts,
+the floorplan check, the macro pin hold list and `make eco-check`. The RTL against
+the netlist is the sign-off command's `rtl` check (passed on P22); the project's own
+proof in `tests/rtl_equiv`, written while that check failed on P16, still reaches no
+verdict and is not run by `make signoff`. From a clean
 checkout `make signoff-base` takes about four hours and three quarters on 15 cores
 (detailed routing 2 h 7 min at 12 threads, sign-off 43 min), and `make signoff`
 about two hours more for the revision's routes and sign-off. Neither runs in CI, and
