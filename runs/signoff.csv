@@ -23,8 +23,8 @@ ventnor_agu_eco,excepted_endpoints,0
 ventnor_agu_eco,exceptions,2
 ventnor_agu_eco,hold_slack_ns,0.004044
 ventnor_agu_eco,period_ns,1.111
-ventnor_agu_eco,power_mw,69.5042
-ventnor_agu_eco,setup_slack_ns,-0.001136
+ventnor_agu_eco,power_mw,69.5055
+ventnor_agu_eco,setup_slack_ns,0.00054
 ventnor_agu_eco,synth_cells,47561
 ventnor_agu_eco,timed_endpoints,39082
-ventnor_agu_eco,wire_length_um,587367
+ventnor_agu_eco,wire_length_um,587368
