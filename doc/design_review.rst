@@ -47,6 +47,9 @@ First review
        global route repairs setup a second time after its reroute, meets
        setup in its whole sign-off run at +2.0 ps, the worst path again from
        an issue operand into a stage-B adder register. Closed by run P21 B.
+       P22, the signed-off base, meets it at +1.8 ps in its whole and its
+       release sign-off runs, and the ECO revision (ECO B on P22) at
+       +0.5 ps on the same path.
    * - R2
      - high
      - An early macro clock tap shrank to about 28 ps at FF and no longer
@@ -64,7 +67,10 @@ First review
        FF (``wen_in`` of ``load[1]``'s high-ways macro), and every other macro
        is at +13.4 ps or more. Closed for the macro pins. On P20 C the
        worst macro input pin is at +12.1 ps (runs/excerpts), and its whole
-       sign-off run meets hold at every corner in both modes.
+       sign-off run meets hold at every corner in both modes. On P22, the
+       signed-off base, the worst is +12.0 ps (``wmask_in[29]`` of
+       ``load[0]``'s low-ways macro) and on the ECO revision +11.9 ps on the
+       same pin (runs/excerpts).
    * - R3
      - high
      - A load held in stage B by a freeze used a newer result-bus value than

@@ -429,6 +429,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 9
      - 53,771
      - 8,171
+   * - ECO B on P22
+     - P22's final database, revision stages of 652e676 (held wires over new cells freed, flavour swaps)
+     - Revision routed, swapped, finished; make signoff-eco: all checks pass but 3 stale pending rows; --release at 846947b: SIGNOFF PASS, 30 passed
+     - +1.3
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 53,771
+     - 8,171
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -465,3 +475,5 @@ Records:
 - `P21 B, finish and sign-off <p21b_signoff.rst>`_
 - `P22, the routed ECO stages checked against every wire <p22_signoff.rst>`_
 - `The functional ECO revision on P22, first two routes <p22_eco_revision.rst>`_
+- `The functional ECO revision on P22, third route (ECO B) <p22_eco_revision_b.rst>`_
+- `Release runs for 1.0 <release_1_0.rst>`_

@@ -12,18 +12,30 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 
 ## Status
 
-The **base revision is signed off**: run P22 gave `SIGNOFF PASS ventnor_agu: 28 passed`
-in one whole sign-off run on its final database (19:05 to 19:48, 43 minutes,
-[runs/p22_signoff.rst](runs/p22_signoff.rst)), and the project's own checks pass on
-that database (scan shift through all 16 chains, the floorplan check, macro pin hold,
-`scripts/check_targets.py`). Setup at SS is met with +1.8 ps, hold with +3.6 ps (FF),
-the signal slew at SS with 319.8 ps against 320, and the routing check finds no
-marker. Release 1.0 has not been made, since the ECO revision has no sign-off verdict
-yet.
+**Both revisions are signed off.** `signoff run --release` passed on each, on the
+same build folder:
+
+- Base revision, run P22: `SIGNOFF PASS ventnor_agu: 29 passed` with `--release` at
+  846947b (00:48 to 01:16, [runs/release_1_0.rst](runs/release_1_0.rst)), after its
+  whole sign-off run at 6db6e95 (`28 passed`, [runs/p22_signoff.rst](runs/p22_signoff.rst)).
+  The project's own checks pass on that database (scan shift through all 16 chains,
+  the floorplan check, macro pin hold, `scripts/check_targets.py`). Setup at SS is met
+  with +1.8 ps, hold with +3.6 ps (FF), the signal slew at SS with 319.8 ps against
+  320, and the routing check finds no marker.
+- ECO revision, run ECO B on P22: `SIGNOFF PASS ventnor_agu_eco: 30 passed` with
+  `--release` at 846947b (00:48 to 01:16), after `make signoff-eco` at 652e676 in which
+  every check passed but the three stale rows of `signoff/pending`
+  ([runs/p22_eco_revision_b.rst](runs/p22_eco_revision_b.rst)). Setup at SS is met
+  with +0.5 ps, hold with +4.0 ps (FF), no LVS short and no routing marker; one base
+  instance moved, the four new flops hang on an existing leaf, and scan shift passes
+  through all 16 chains (`make eco-check`).
+
+One `make signoff` from a clean checkout (run P23) was started at 652e676 and is not
+finished; its stages to the base's hold ECO wrote databases byte-identical to P22's.
 
 P22 is P21 F's database (P21 B's clean rebuild to detailed routing, the flavour
-swaps of b23ce6c) with the routed ECO stages run again at 126565c. Those stages now
-end with the router's own design rule check on the copied wires, with every wire near
+swaps of b23ce6c) with the routed ECO stages run again at 126565c. Those stages end
+with the router's own design rule check on the copied wires, with every wire near
 them as a plain wire: their cropped scratch router holds the neighbouring wires as
 special wiring and does not apply end-of-line rules against them, which left six
 markers in P21 B and four in P21 F. On P21 F's hold stage the check found exactly the
@@ -41,65 +53,48 @@ database, for margin, stalls the router in that corner (P20 D, P20 E and P21 B,
 [runs/p20e_setup_eco.rst](runs/p20e_setup_eco.rst)), so the setup ECO stage sizes
 only failing endpoints, and so does the revision's repair stage since 8ed3d30.
 
-The functional ECO revision is built on P22
-([runs/p22_eco_revision.rst](runs/p22_eco_revision.rst)). Its netlist edit repeats
-P20 C's (188 cells, 4 flops on an existing leaf, no base cell moved). The first route
-of its 427 nets ended with 0 router markers, and the check then found 29 markers
-between a routed and a held net, which the route of P20 C's revision
-(runs/eco_revision_route.rst) could not have seen, and 20 on single routed nets that
-the router did not report; one of those stands in P21 F's database too, whose sign-off
-routing check did not find it, so the check now counts only markers between a routed
-and a held net (7807c13). The second route, at twelve threads, took 65 minutes for its
-nets and 9 for its repair stage, and both checks ended clean. On the flow's
-extraction the revision misses setup by 1.1 ps on one endpoint (the enable of a
-replay-queue clock gate behind the starvation mask) and meets hold with +4.0 ps.
-`make eco-check` passes (one base instance moved, the new flops on an existing leaf,
-scan shift through all 16 chains). Its sign-off run finds the same setup miss and
-**4 LVS shorts** (9 short markers in its routing check): M2 wires of held nets cross the four new flops, which have M2
-inside, and neither the ECO router, which holds every wire but those of the new
-cells, nor its check, which counts markers between two nets, sees a held wire over a
-new cell. Its sign-off verdict is SIGNOFF FAIL with 26 checks passed (goals pass: 1
-base instance moved, latency four cycles); the misses stand in `signoff/pending`, and
-the revision is not signed off.
-
-`make signoff` has not been run as one command from a clean checkout. On this machine
-the base alone takes about four hours to its final database (placement and tree
-30 min, global route 30 min, detailed routing 2 h 7 min, ECO stages, finish and
-views 45 min) and 43 minutes of sign-off (`make signoff-base`), and the revision
-adds about two hours of routed stages and its own sign-off (`make signoff-eco`).
+The ECO revision's first sign-off on P22 ([runs/p22_eco_revision.rst](runs/p22_eco_revision.rst))
+failed on setup by 1.1 ps and on four LVS shorts: held M2 wires ran across the four
+new SDFHx1 flops, which have M2 inside, and the ECO router, which takes held wires and
+cells alike as fixed, reported nothing. Since 652e676 the routed ECO stages free every
+held net with a wire within minimum spacing of a new or resized cell's pin or
+obstruction before the first round (16 nets in the revision), and the check after the
+copy counts markers between a held net and such a cell; the revision also runs the
+base's flavour-swap stage on its extracted wires (9 SLVT swaps, -1.3 to +1.3 ps on the
+flow's timer).
 
 ## Targets and results
 
-Figures of the base revision come from P22's SIGNOFF PASS run (P21 B's stages to
-detailed routing, flavour swaps of b23ce6c, ECO stages of 126565c) unless the row says
-otherwise. The ECO revision's figures come from its build on P22 (the run of 9e56939 and
-7807c13's check, runs/p22_eco_revision.rst); its sign-off run had not finished when
-this table was written, so some of its timing figures are the flow's own; its sign-off
-run then ended with SIGNOFF FAIL, 26 passed.
+Figures of the base revision come from P22's whole sign-off run at 6db6e95 (P21 B's
+stages to detailed routing, flavour swaps of b23ce6c, ECO stages of 126565c), and
+its `--release` run at 846947b gave the same figures; rows that name another run say
+so. Figures of the ECO revision come from run ECO B on P22: its route, repair and swap
+stages and `make signoff-eco` at 652e676 ([runs/p22_eco_revision_b.rst](runs/p22_eco_revision_b.rst))
+and its `--release` run at 846947b.
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | **missed**: -1.1 ps on 1 of 19,054 endpoints (enable of `replay_queue.store[12].register.gate`), in the sign-off run and on the flow's extraction | P22; ECO on P22 |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | flow's extraction: +17.6 (SS) and +4.0 ps (FF) | P22; ECO on P22 |
-| Signal slew, capacitance | Liberty and SDC limits | met: 319.8 ps at SS (limit 320), 301 ps at TT, 315 ps at FF; capacitance at most 15.2 of 23.0 fF | not judged | P22 |
-| Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | not judged | P22 |
-| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+330 ps) | not judged | P22 |
-| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload), 3.462 (reference model) | 3.46 | P22; `make function-eco` |
-| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | 5d710ad, `make test test-eco`; test-eco again with the ECO on P22 |
-| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P22; `make function-eco` |
-| Placed cells | about 48,000 | 47,414 placed (P4); 53,606 routed | 53,771 routed, 188 new in the edit, 24 removed | P22; ECO on P22 |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | met: +0.5 ps on the same path | P22; ECO B on P22 |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | met: +17.6, +9.8 and +4.0 ps | P22; ECO B on P22 |
+| Signal slew, capacitance | Liberty and SDC limits | met: 319.8 ps at SS (limit 320), 301 ps at TT, 315 ps at FF; capacitance at most 15.2 of 23.0 fF | met: 319.9 ps at SS, 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 fF | P22; ECO B on P22 |
+| Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | met: 54.7 ps | P22; ECO B on P22 |
+| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+330 ps) | met | P22; ECO B on P22 |
+| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload), 3.462 (reference model) | 3.46 | P22; ECO B on P22 |
+| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | 5d710ad, `make test`; `make test-eco` in ECO B on P22 |
+| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P22; ECO B on P22 |
+| Placed cells | about 48,000 | 47,414 placed (P4); 53,606 routed | 53,771 routed: 189 added, 24 removed, 16 resized or swapped | P22; ECO B on P22 |
 | Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan, 50% routed | as the base | P22 |
-| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes (1,245 cycles) | `make eco-check` on the final ECO database: REVISION PASS, 1 base instance moved (limit 300), the four new flops on the existing leaf `clknet_leaf_2_clk_regs` and on chain 6 (chains 589 to 593), scan shift through all 16 chains passes (1,251 cycles) | P22; ECO on P22 |
-| SLVT share | at most 25% of cells | 5.7% (3,082 of 53,614) | not measured | P22, `check_targets.py` |
-| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | not measured | P22, `check_targets.py` |
-| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | not judged | P22 |
-| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass (P21 B and P21 F had 6 and 4 markers from the ECO stages, which now check their wires) | **missed**: 4 LVS shorts and 9 short markers between held M2 wires and the new flops; DRC passes; both routes ended with 0 router markers and a clean check | P22; ECO on P22 |
-| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P22; `make function-eco` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; `make function-eco` |
-| Port buffers | a buffer at every switching port | passes | not judged | P22 |
-| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | not measured | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt` |
-| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass (`runs/excerpts/eco_p22_equiv.txt`) | P22; ECO on P22 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed, at 6db6e95 | **SIGNOFF FAIL**, 26 passed; slack, lvs and routing fail as above (rows in `signoff/pending`) | P22, 43 min; ECO on P22, 27 min |
+| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes (1,245 cycles) | `make eco-check`: REVISION PASS, 1 base instance moved (limit 300), the four new flops on the existing leaf `clknet_leaf_2_clk_regs` and on chain 6 (chains 589 to 593), scan shift through all 16 chains passes (1,251 cycles) | P22; ECO B on P22 |
+| SLVT share | at most 25% of cells | 5.7% (3,082 of 53,614) | 5.7% | P22; ECO B on P22, `check_targets.py` |
+| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | TARGETS PASS on its layout and abstract | P22; ECO B on P22, `check_targets.py` |
+| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | 1.42% at TT | P22; ECO B on P22 |
+| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass | met: 0 routing markers, DRC and LVS pass | P22; ECO B on P22 |
+| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P22; ECO B on P22 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; ECO B on P22 |
+| Port buffers | a buffer at every switching port | passes | passes | P22; ECO B on P22 |
+| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | worst +11.9 ps (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt`; ECO B on P22, `scripts/macro_pin_hold.tcl` with `HOLD_DB` and `HOLD_SPEF` on its final database, `runs/excerpts/eco_b_p22_macro_pin_hold.rpt` |
+| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points | P22; ECO B on P22 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (6db6e95); with `--release`, 29 passed (846947b) | **SIGNOFF PASS** with `--release`, 30 passed (846947b) | P22, 43 min, release 28 min; ECO B on P22, release 28 min |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
@@ -127,7 +122,8 @@ each mode and the LEF abstract). Each stage runs again only when the hash of wha
 reads changes. The ECO revision follows from the base's final database with
 `make eco-rtl` (the frozen RTL, testbench and model copied to `build/eco` with the
 patches in `eco/` applied), `make eco-functional` (the netlist edit),
-`make eco-route` (its nets, then one round of slew, setup and hold repair),
+`make eco-route` (its nets, then one round of slew, setup and hold repair), the
+flavour swaps of `flow/eco.tcl` on its extracted wires (stage `5_5_eco_swap`),
 `make eco-final` and `make eco-views`, into `build/ventnor_agu_eco`.
 `make eco-check` compares the revision with the base (moved cells, new flops on
 existing leaves, chain balance, scan shift). Other targets are `make macro-hold`
