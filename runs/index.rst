@@ -439,6 +439,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 0
      - 53,771
      - 8,171
+   * - P23
+     - 652e676, then 846947b (pending rows only), one make signoff from a clean checkout
+     - Both revisions rebuilt byte-identical to P22 and ECO B; SIGNOFF PASS for both, own checks pass, 3 h 56 min
+     - +1.8 / +1.3
+     - 0
+     - +3.6 / +4.0
+     - n/a
+     - 0
+     - 53,606 / 53,771
+     - 8,153 / 8,171
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -476,4 +486,5 @@ Records:
 - `P22, the routed ECO stages checked against every wire <p22_signoff.rst>`_
 - `The functional ECO revision on P22, first two routes <p22_eco_revision.rst>`_
 - `The functional ECO revision on P22, third route (ECO B) <p22_eco_revision_b.rst>`_
+- `P23, one make signoff from a clean checkout <p23_clean_signoff.rst>`_
 - `Release runs for 1.0 <release_1_0.rst>`_

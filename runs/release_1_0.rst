@@ -33,4 +33,9 @@ P22 (6db6e95) and ECO B (``make signoff-eco`` at 652e676) recorded. Faults:
 the configurations list none, so the check is not applicable. The ``lock``
 check passed in both.
 
+The clean ``make signoff`` of run P23 (runs/p23_clean_signoff.rst) then
+rebuilt both final databases byte for byte (the same sha256 as above) and
+both GDS files equal in every record but the dates, and its own sign-off
+runs passed for both configurations.
+
 Excerpt: runs/excerpts/release_1_0.txt.

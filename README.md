@@ -30,8 +30,19 @@ same build folder:
   instance moved, the four new flops hang on an existing leaf, and scan shift passes
   through all 16 chains (`make eco-check`).
 
-One `make signoff` from a clean checkout (run P23) was started at 652e676 and is not
-finished; its stages to the base's hold ECO wrote databases byte-identical to P22's.
+One `make signoff` from a clean checkout (run P23, [runs/p23_clean_signoff.rst](runs/p23_clean_signoff.rst))
+rebuilt both revisions from the RTL in 3 h 56 min and ended with exit status 0:
+`SIGNOFF PASS ventnor_agu: 28 passed` and `SIGNOFF PASS ventnor_agu_eco: 29 passed`,
+with every own check passing on both. It wrote the same databases, netlists and views
+as P22 and ECO B byte for byte (SPEFs apart from their date line, GDS apart from its
+dates, `scripts/compare_gds.py`), so the release runs above judged exactly what
+`make signoff` builds. P23 started at 652e676; while its base was routing, its clone
+was moved to 846947b, which differs only in `signoff/pending` (the revision's three
+stale rows removed) and `runs/signoff.csv`.
+
+**Release 1.0** is these two revisions: the flow, RTL, patches and configurations of
+846947b, unchanged since, with the tag `v1.0` on the commit that records P23 and the
+release runs. `signoff/pending` is empty.
 
 P22 is P21 F's database (P21 B's clean rebuild to detailed routing, the flavour
 swaps of b23ce6c) with the routed ECO stages run again at 126565c. Those stages end
@@ -94,7 +105,7 @@ and its `--release` run at 846947b.
 | Port buffers | a buffer at every switching port | passes | passes | P22; ECO B on P22 |
 | Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | worst +11.9 ps (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt`; ECO B on P22, `scripts/macro_pin_hold.tcl` with `HOLD_DB` and `HOLD_SPEF` on its final database, `runs/excerpts/eco_b_p22_macro_pin_hold.rpt` |
 | Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points | P22; ECO B on P22 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (6db6e95); with `--release`, 29 passed (846947b) | **SIGNOFF PASS** with `--release`, 30 passed (846947b) | P22, 43 min, release 28 min; ECO B on P22, release 28 min |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (6db6e95); with `--release`, 29 passed (846947b); from one clean `make signoff`, 28 passed | **SIGNOFF PASS** with `--release`, 30 passed (846947b); from one clean `make signoff`, 29 passed | P22, 43 min, release 28 min; ECO B on P22, release 28 min; P23 |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
@@ -141,10 +152,9 @@ the floorplan check, the macro pin hold list and `make eco-check`. The RTL again
 the netlist is the sign-off command's `rtl` check (passed on P22); the project's own
 proof in `tests/rtl_equiv`, written while that check failed on P16, still reaches no
 verdict and is not run by `make signoff`. From a clean
-checkout `make signoff-base` takes about four hours and three quarters on 15 cores
-(detailed routing 2 h 7 min at 12 threads, sign-off 43 min), and `make signoff`
-about two hours more for the revision's routes and sign-off. Neither runs in CI, and
-neither has been run as one command.
+checkout `make signoff` took 3 h 56 min on 15 cores in P23 (base to its views 2 h 27 min
+with detailed routing 1 h 25 min at 12 threads; base sign-off 28 min beside the
+revision's stages, 63 min; the revision's sign-off 26 min). It does not run in CI.
 
 Tools the project needs, as installed on the build machine: the `signoff` command
 (the project's sign-off, configured in `signoff/ventnor_agu.toml` and, for the ECO revision, `signoff/ventnor_agu_eco.toml`), OpenROAD and
