@@ -40,9 +40,9 @@ dates, `scripts/compare_gds.py`), so the release runs above judged exactly what
 was moved to 846947b, which differs only in `signoff/pending` (the revision's three
 stale rows removed) and `runs/signoff.csv`.
 
-**Release 1.0** is these two revisions: the flow, RTL, patches and configurations of
-846947b, unchanged since, with the tag `v1.0` on the commit that records P23 and the
-release runs. `signoff/pending` is empty.
+**Release 1.0** is these two revisions at commit 7ad76a4, tagged `v1.0`: the flow,
+RTL, patches and configurations of 846947b, unchanged since, with the records of P23
+and the release runs. `signoff/pending` is empty.
 
 P22 is P21 F's database (P21 B's clean rebuild to detailed routing, the flavour
 swaps of b23ce6c) with the routed ECO stages run again at 126565c. Those stages end
