@@ -49,7 +49,8 @@ First review
        an issue operand into a stage-B adder register. Closed by run P21 B.
        P22, the signed-off base, meets it at +1.8 ps in its whole and its
        release sign-off runs, and the ECO revision (ECO B on P22) at
-       +0.5 ps on the same path.
+       +0.5 ps on the same path; one ``make signoff`` from a clean
+       checkout (P23) rebuilt both byte for byte and passed.
    * - R2
      - high
      - An early macro clock tap shrank to about 28 ps at FF and no longer
@@ -70,7 +71,8 @@ First review
        sign-off run meets hold at every corner in both modes. On P22, the
        signed-off base, the worst is +12.0 ps (``wmask_in[29]`` of
        ``load[0]``'s low-ways macro) and on the ECO revision +11.9 ps on the
-       same pin (runs/excerpts).
+       same pin (runs/excerpts); P23's ``make signoff`` gave +12.0 ps again
+       on the base.
    * - R3
      - high
      - A load held in stage B by a freeze used a newer result-bus value than

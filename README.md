@@ -42,7 +42,8 @@ stale rows removed) and `runs/signoff.csv`.
 
 **Release 1.0** is these two revisions at commit 7ad76a4, tagged `v1.0`: the flow,
 RTL, patches and configurations of 846947b, unchanged since, with the records of P23
-and the release runs. `signoff/pending` is empty.
+and the release runs; later commits add only records and excerpts. `signoff/pending` is
+empty.
 
 P22 is P21 F's database (P21 B's clean rebuild to detailed routing, the flavour
 swaps of b23ce6c) with the routed ECO stages run again at 126565c. Those stages end
@@ -85,7 +86,7 @@ and its `--release` run at 846947b.
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | met: +0.5 ps on the same path | P22; ECO B on P22 |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | met: +0.5 ps on the same path (`runs/excerpts/eco_b_worst_paths.txt`, from P23) | P22; ECO B on P22 and P23 |
 | Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | met: +17.6, +9.8 and +4.0 ps | P22; ECO B on P22 |
 | Signal slew, capacitance | Liberty and SDC limits | met: 319.8 ps at SS (limit 320), 301 ps at TT, 315 ps at FF; capacitance at most 15.2 of 23.0 fF | met: 319.9 ps at SS, 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 fF | P22; ECO B on P22 |
 | Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | met: 54.7 ps | P22; ECO B on P22 |
@@ -104,7 +105,7 @@ and its `--release` run at 846947b.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; ECO B on P22 |
 | Port buffers | a buffer at every switching port | passes | passes | P22; ECO B on P22 |
 | Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | worst +11.9 ps (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt`; ECO B on P22, `scripts/macro_pin_hold.tcl` with `HOLD_DB` and `HOLD_SPEF` on its final database, `runs/excerpts/eco_b_p22_macro_pin_hold.rpt` |
-| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points | P22; ECO B on P22 |
+| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points (`runs/excerpts/eco_p23_equiv.txt`) | P22; ECO B on P22 and P23 |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (6db6e95); with `--release`, 29 passed (846947b); from one clean `make signoff`, 28 passed | **SIGNOFF PASS** with `--release`, 30 passed (846947b); from one clean `make signoff`, 29 passed | P22, 43 min, release 28 min; ECO B on P22, release 28 min; P23 |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
