@@ -181,6 +181,19 @@ under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, `patch` for
   repository, six seeds each), depth 16 gave 3.332 against 3.342 at 48 with 3%, and
   3.030 against 3.087 with 5%, so on the committed workload the test at 48 shows only
   that the larger queue builds and runs.
+- Thin margins at sign-off: setup +1.8 ps on the base and +0.5 ps on the ECO revision
+  (both on `iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`), signal slew
+  319.8 and 319.9 ps against 320, hold +3.6 and +4.0 ps at FF. A change of tool
+  version or thread count that moves any of them reruns the stages and may miss.
+- The ECO revision's `rtl` check rests on 20,000 random cycles, not a proof, for 4
+  of 28,154 compare points (`replay_queue.verify_count[1]` to `[4]`).
+- The revision's nets stage picks the cells that it shifts for the incremental global
+  route by the name pattern `eco_*`, which also matches the base's clock-pin buffers,
+  so their 14 nets and the delay-chain nets that they split are routed again in the
+  revision.
+- The GDS of each revision is written again on every `make` that reaches it: make
+  deletes the hash file of the pattern rule as an intermediate file. The stream is the
+  same but for its dates.
 
 ## RTL freeze
 
