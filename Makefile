@@ -29,7 +29,7 @@ GLOBAL_PLACE_INPUTS := $(COMMON) flow/global_place.tcl flow/scan.tcl $(SDC)
 PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
-	ci function formal test model doc-images scan cts route final views signoff signoff-base signoff-eco route-image eco eco-setup eco-hold doc-routed-image macro-hold \
+	ci function formal test model doc-images scan cts route final views signoff signoff-base signoff-eco route-image eco eco-setup eco-hold spares check-spares doc-routed-image macro-hold \
 	eco-rtl function-eco eco-functional eco-timing eco-route eco-final eco-views eco-check test-eco
 
 all: place
@@ -115,14 +115,24 @@ $(BUILD)/5_3_eco_hold.hash: $(BUILD)/5_2_eco_setup.odb FORCE
 $(BUILD)/5_3_eco_hold.odb: $(BUILD)/5_3_eco_hold.hash
 	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOGS)/5_3_eco_hold.log
 
+# Spare cells in free sites of the routed base, tie nets routed incrementally
+$(BUILD)/5_4_spares.hash: $(BUILD)/5_3_eco_hold.odb FORCE
+	$(call update_hash,$< $(BUILD)/5_3_eco_hold.spef $(COMMON) flow/spares.tcl $(ECO_ROUTE) flow/net_names.tcl $(SDC))
+
+$(BUILD)/5_4_spares.odb: $(BUILD)/5_4_spares.hash
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/5_4_spares.log
+
 # Filler, final database, netlist, DEF and parasitics
-$(BUILD)/6_final.hash: $(BUILD)/5_3_eco_hold.odb FORCE
-	$(call update_hash,$< $(COMMON) flow/finish.tcl $(SDC))
+$(BUILD)/6_final.hash: $(BUILD)/5_4_spares.odb FORCE
+	$(call update_hash,$< $(COMMON) flow/finish.tcl $(ECO_ROUTE) $(SDC))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 # GDS, the macros left as black boxes, for the base and for a revision
+# The hash is kept, or make would delete it as an intermediate file and
+# stream the GDS again on every run.
+.PRECIOUS: %/6_final_gds.hash
 %/6_final_gds.hash: %/6_final.odb FORCE
 	$(call update_hash,$*/6_final.def flow/stream.py)
 
@@ -164,6 +174,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_2_eco.odb
 eco-setup: $(BUILD)/5_2_eco_setup.odb
 eco-hold: $(BUILD)/5_3_eco_hold.odb
+spares: $(BUILD)/5_4_spares.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # Sign-off: the command on every level, then the project's own checks
@@ -193,6 +204,7 @@ signoff-base: final views
 	tests/formal/run.sh || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(OPENROAD) scripts/macro_pin_hold.tcl || status=1; \
+	$(MAKE) check-spares || status=1; \
 	wait $$base_job || status=1; \
 	cat build/signoff_base.log; \
 	python3 scripts/check_targets.py --def $(BUILD)/6_final.def --lef $(VIEWS)/$(DESIGN).lef \
@@ -207,6 +219,18 @@ signoff-eco: eco-final eco-views
 	cat build/signoff_eco.log; \
 	python3 scripts/check_targets.py --def $(ECO_BUILD)/6_final.def --lef $(ECO_VIEWS)/$(DESIGN).lef \
 		--report build/signoff/$(DESIGN)_eco/report.json || status=1; \
+	exit $$status
+
+# Spare cells of both final databases against the spare list, and the
+# check's own bad copies
+SPARE_LIST := eco/spares.tsv
+
+check-spares: $(BUILD)/6_final.odb
+	status=0; \
+	SPARE_DB=$< SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl 2>&1 \
+		| tee $(LOGS)/check_spares.log || status=1; \
+	cmp $(BUILD)/spares.tsv $(SPARE_LIST) || { echo "$(SPARE_LIST) differs from the flow's list"; status=1; }; \
+	SPARE_DB=$< SPARE_LIST=$(SPARE_LIST) tests/spares/run.sh || status=1; \
 	exit $$status
 
 # Hold slack at every macro input pin of the final database, at FF
@@ -327,6 +351,7 @@ $(ECO_DIR)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv mo
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_BASE := $(BUILD)/6_final.odb
 ECO_STAGE := 5_3_eco_functional
+ECO_SPARES = $(dir $(ECO_BASE))spares.tsv
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
 
 $(ECO_BUILD)/1_synth.hash: $(ECO_DIR)/design.json FORCE
@@ -345,10 +370,10 @@ $(ECO_BUILD)/base_reference.v: $(ECO_BUILD)/base_reference.hash
 
 $(ECO_BUILD)/$(ECO_STAGE).hash: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/base_reference.v FORCE
 	@test -f $(ECO_BASE) || { echo "no base database $(ECO_BASE)"; exit 1; }
-	$(call update_hash,$(filter-out FORCE,$^) $(ECO_BASE) $(COMMON) flow/eco_functional.tcl flow/eco_signals.tcl scripts/eco_patch.py)
+	$(call update_hash,$(filter-out FORCE,$^) $(ECO_BASE) $(COMMON) flow/eco_functional.tcl flow/eco_signals.tcl scripts/eco_patch.py $(ECO_SPARES))
 
 $(ECO_BUILD)/$(ECO_STAGE).odb: $(ECO_BUILD)/$(ECO_STAGE).hash
-	ECO_BASE=$(ECO_BASE) $(OPENROAD) flow/eco_functional.tcl 2>&1 | tee $(ECO_BUILD)/logs/$(ECO_STAGE).log
+	ECO_BASE=$(ECO_BASE) ECO_SPARES=$(ECO_SPARES) $(OPENROAD) flow/eco_functional.tcl 2>&1 | tee $(ECO_BUILD)/logs/$(ECO_STAGE).log
 
 # Set and mask paths of the base and of the ECO database, on placement parasitics
 $(ECO_BUILD)/reports/base_timing.rpt: flow/eco_timing.tcl $(SDC)
@@ -398,13 +423,13 @@ ECO_LINKS := $(ECO_RUN)/$(BUILD)
 ECO_VIEWS := $(ECO_BUILD)/views
 
 $(ECO_BUILD)/6_final.hash: $(ECO_BUILD)/5_5_eco_swap.odb FORCE
-	$(call update_hash,$< $(COMMON) flow/finish.tcl $(SDC))
+	$(call update_hash,$< $(COMMON) flow/finish.tcl $(ECO_ROUTE) $(SDC))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.hash
 	rm -rf $(ECO_RUN)
 	mkdir -p $(ECO_LINKS)/reports $(ECO_VIEWS)
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO_RUN)
-	ln -s $(CURDIR)/$(ECO_BUILD)/5_5_eco_swap.odb $(ECO_LINKS)/5_3_eco_hold.odb
+	ln -s $(CURDIR)/$(ECO_BUILD)/5_5_eco_swap.odb $(ECO_LINKS)/5_4_spares.odb
 	ln -s $(CURDIR)/$(ECO_BUILD)/reports/5_4_eco_route_nets_drc.rpt $(CURDIR)/$(ECO_BUILD)/reports/5_4_eco_route_drc.rpt \
 		$(ECO_LINKS)/reports
 	cd $(ECO_RUN) && FINISH_ROUTES="5_4_eco_route_nets 5_4_eco_route" $(OPENROAD) flow/finish.tcl 2>&1 \
@@ -430,6 +455,8 @@ eco-check: $(ECO_BUILD)/6_final.odb
 	status=0; \
 	BASE_DB=$(ECO_BASE) REVISION_DB=$< $(OPENROAD) scripts/check_revision.tcl 2>&1 \
 		| tee $(ECO_BUILD)/logs/check_revision.log || status=1; \
+	SPARE_DB=$< SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl 2>&1 \
+		| tee $(ECO_BUILD)/logs/check_spares.log || status=1; \
 	SCAN_OUT=build/scan_eco tests/scan/run.sh $< || status=1; \
 	exit $$status
 

@@ -7,7 +7,8 @@ They worked concrete cases through it and reported only faults that they could
 show. The first table keeps those findings. A second review of the revised
 replay pipeline found the cases in the second table, and the third table keeps
 the design faults that verification found later. The fourth table keeps the
-review of the architecture as changed after verification.
+review of the architecture as changed after verification. Later tables keep the
+reviews of the functional ECO plan, of the spare-cell plan and of release 1.0.
 
 The Result column names the run that covers each finding. The testbench runs
 are the eleven ``test=`` runs of ``tb/ventnor_agu_tb.sv``, and all of them pass
@@ -507,3 +508,182 @@ The plan's questions are answered as follows.
 #. The requirements give one move limit for the revision that carries both
    ECOs, and the plan's budgets (4 x 50 + 100) add up to it. How the sign-off
    counts moved instances was not checked.
+
+Review of the spare-cell plan
+=============================
+
+The spare-cell plan (Ventnor-AGU specification, Spare cells) was reviewed
+before the flow change, against the changes that a metal-only stepping is most
+likely to need and against the targets. The first plan had eight clusters of
+64 LVT spares, one per unit, with the flops' nearest leaf as their clock. The
+reviewer redid ECO 2, ECO 1, a new event counter bit and a hash fix from spares
+only, with places read from a placed database of the base and delays from the
+kit's Liberty. The table keeps the faults that were shown and the plan as
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in this design
+     - Test or run
+     - Result
+   * - S1
+     - high
+     - ECO 2 from spares: the one arbiter cluster sat at (104.3, 29.8) um, 27
+       to 40 um from the lanes' stage-R logic, so a mask gate on lane 3 adds
+       about 80 um of wire (50 to 80 ps at SS with x1 LVT cells). The built
+       ECO 2 needed SLVT cells beside the logic to close.
+     - The arbiter cluster is anchored on the arbitration loop registers
+       only, and each lane gets a cluster at its stage-R registers. Both are
+       SLVT, with x2 drives and a ``BUFx4f`` in the mix. The plan says that a
+       change on these paths must be timed on extracted wires, because a spare
+       still sits a few microns from the gates that it joins.
+     - Cluster reach in the spare stage report
+     - see P24
+   * - S2
+     - high
+     - ECO 1 and the carry check: the set logic of ports 0 to 2 lay 38 to 55
+       um from the nearest cluster, and port 3's ``r_carry_mispredict`` 70 um
+       from the one ``verify`` cluster.
+     - One ``set`` cluster per port at ``a_set`` (compare mix, SLVT), and the
+       carry check in each lane's cluster.
+     - Cluster reach in the spare stage report
+     - see P24
+   * - S3
+     - high
+     - 8,491 of 8,901 flops sit behind a clock gate. The nearest leaf of the
+       arbiter cluster was lane 0's output-register clock, so a loss count
+       there would step only when that register loads.
+     - A used spare flop takes the nearest ungated leaf of its clock, or a
+       gated leaf whose enable covers its function. The spare list gives that
+       leaf and its distance for every spare flop, and the check fails on a
+       listed leaf that the database lacks.
+     - ``eco/spares.tsv``, ``scripts/check_spares.tcl``
+     - see P24
+   * - S4
+     - high
+     - A spare flop with its clock pin tied low makes ``check_setup`` report
+       an unclocked pin, and the stage check fails on any such report, so the
+       spare stage would stop before writing its database.
+     - The stage check allows unclocked pins only on spare flops whose clock
+       pin is driven by a tie cell, and fails on any other. It was seen to
+       fail on a spare flop whose clock pin was moved to an undriven net.
+       Clocking the spares from the start was not taken, because a used flop
+       must choose its leaf by function (S3).
+     - ``check_stage`` on the spare stage and the final stage, sign-off
+       ``clocks`` and ``constrained``
+     - see P24
+   * - S5
+     - medium
+     - A hash fix (rotate c3 by four bits in hash 1) needs 12 XOR-type and 7
+       AND gates in each of five copies, four compares and the fill's write
+       hash, against 10 XOR2 and 4 AND2 in a compare cluster and no cluster
+       at the fill.
+     - The compare mix has 14 XOR-type and 8 AND2 gates, and a ``fill``
+       cluster was added. The example is worked in the plan.
+     - Gate count of the example against the mix
+     - met
+   * - S6
+     - medium
+     - Held wires that cross a spare's M2 pins or obstructions are routed
+       again after the last repair stage, while the worst slew is 319.8 ps of
+       320 ps and only setup was checked after the stage.
+     - The stage also fails on any slew, capacitance or fanout violation.
+       Placing spares only under sites with no wire was not taken, because
+       it would move clusters away from their logic.
+     - Spare stage limits, sign-off ``slack`` and ``electrical``
+     - see P24
+   * - S7
+     - medium
+     - The spares change the base layers, so the base is signed off again in
+       any case, and placing them after the hold ECO puts them behind the
+       tree builder and every repair step.
+     - Not taken. Spares after placement would rerun the tree, routing and
+       every repair of a block with 1.8 ps of setup margin and need its
+       closure again. In the routed base only the wires near the spares
+       change, and the stage checks setup, hold and the electrical limits.
+     - Sign-off of the base with spares
+     - see P24
+   * - S8
+     - low
+     - Spares were placed as movable cells, so a later legaliser or repair
+       could move or resize one and change the base layers.
+     - Every spare and tie cell is fixed, and gates and tie cells are
+       ``dont_touch``. Flops stay without ``dont_touch`` for a tree built
+       again later. The check fails on a movable spare.
+     - ``tests/spares/run.sh`` (``movable``)
+     - met
+
+Review of release 1.0
+=====================
+
+Release 1.0 was reviewed after its sign-off, against the requirements and its
+own records. The findings and their fixes in release 1.1 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in this design
+     - Test or run
+     - Result
+   * - F1
+     - high
+     - The requirements freeze the macros and the power grid in the ECO
+       revision, but no check compared them with the base. The revision check
+       would have counted a moved macro as one of the 300 moved instances,
+       and the sign-off's frozen table has no item for the grid.
+     - ``scripts/check_revision.tcl`` compares every macro's place and
+       orientation and every supply net's special wiring with the base.
+     - ``tests/revision/run.sh`` (``macro_moved``, ``strap_cut``)
+     - see P24
+   * - F2
+     - medium
+     - The revision's nets stage picked the cells to shift by the pattern
+       ``eco_*``, which also matched the base's clock-pin buffers, so 14
+       clock nets of the base were routed again in the revision.
+     - The ECO's cells and nets take the prefix ``rev_``, which the edit
+       script refuses if a base cell has it. The nets stage takes the new
+       cells from the base's instance list and never shifts a cell on a
+       clock net. The revision check compares the wiring of every clock-path
+       net with the base and allows a change only on the leaf of a new flop.
+     - ``tests/revision/run.sh`` (``clock_wire``), ``make eco-check``
+     - see P24
+   * - F3
+     - low
+     - ``tests/rtl_equiv`` was written while the sign-off's ``rtl`` check
+       failed (P16) and never reached a verdict. No target ran it.
+     - Removed. The sign-off's ``rtl`` check proves the netlist against the
+       RTL on both revisions and passed from P22 on.
+     - Sign-off ``rtl``
+     - see P24
+   * - F4
+     - low
+     - Every ``make`` streamed the GDS again, because make deleted the pattern
+       rule's hash as an intermediate file.
+     - The hash is marked precious.
+     - A second ``make`` on a built tree
+     - see P24
+   * - F5
+     - medium
+     - The revision's ``rtl`` check rested on random runs for
+       ``replay_queue.verify_count[1]`` to ``[4]``.
+     - See the run record of P24 for the cause.
+     - Sign-off ``rtl``, ``points.txt``
+     - see P24
+   * - F6
+     - low
+     - The documents said that each macro was taken at 1.5 mW for power and
+       IR drop. The sign-off adds the configured 1.5 mW to the macro's
+       Liberty power, so each macro counts as about 6.5 mW.
+     - The specification and the integration notes say so, and the README
+       gives the power breakdown of the sign-off run.
+     - Sign-off ``power``
+     - see P24

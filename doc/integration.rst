@@ -107,9 +107,11 @@ Core grid   1%     6.3 mV, from the bumps to those pins
 Total       3%     18.9 mV
 ==========  =====  =====================================
 
-The sign-off command holds the block to the specification's 3% per rail, with
-each micro-tag macro taken at 1.5 mW, and the project's own check holds the
-drop that sign-off measures to the block's 2% share. The core must keep its grid
+The sign-off command holds the block to the specification's 3% per rail. It
+adds the configured 1.5 mW of each micro-tag macro to the power of the macro's
+Liberty model, so each macro counts as about 6.5 mW in the drop analysis, and
+the project's own check holds the drop that sign-off measures to the block's
+2% share. The core must keep its grid
 within 1% at the block's supply pins.
 
 Scan
@@ -140,6 +142,8 @@ SPEF       Parasitics of the routed design at SS, TT and FF
 SDC        The block's constraints for the functional and shift modes, as
            resolved on the routed block, with no reference to the sign-off
            installation
+Spares     ``eco/spares.tsv``, every spare cell and tie cell with its place,
+           cluster and tie net, for a metal-only change
 =========  ==================================================================
 
 ``make final views`` writes the base revision's GDS, netlist and DEF to

@@ -662,9 +662,140 @@ Power grid
 The grid has M1 and M2 rails and M5 and M6 straps, and the block's supply pins
 are on the M6 straps. The block's static drop, measured from those pins, must
 stay within its share of the 3% limit per rail, which Ventnor-AGU integration
-notes, Power gives. Each macro is taken at 1.5 mW, or
-2.4 mA at 0.63 V, so the eight macros draw about 19 mA. The straps over the
-macro row carry that current in addition to the logic.
+notes, Power gives. The requirement takes each macro at 1.5 mW, or 2.4 mA at
+0.63 V, so the eight macros would draw about 19 mA. The straps over the macro
+row carry that current in addition to the logic.
+
+Note that the sign-off's IR-drop analysis adds the configured 1.5 mW to the
+power that the macro's Liberty model gives (about 5.0 mW an instance at TT), so
+each macro counts as about 6.5 mW there. The drop that sign-off reports is
+therefore measured at more than four times the macro power that the
+requirement asks for, and the drop at 1.5 mW a macro can only be lower.
+
+Spare cells
+-----------
+
+The next stepping of the block may change only metal, so the base carries spare
+gates and flops beside the logic that such a change is most likely to touch. A
+metal-only change then rewires spares that are already placed, and every base
+layer below the first metal stays as it is. The ECO revision keeps the spares of
+the base unchanged.
+
+There are 17 clusters with 608 spares in all, about 1.1% of the routed base's
+cells, and 93 tie cells. Each cluster is placed around the logic of one unit.
+We find that logic from the data flow: the cluster's anchor registers, listed
+below, and every gate in their combinational fan-in, up to eight levels back or
+to the registers, macros and ports before them. The cluster's centre is the
+median place of those cells.
+
+===================  ==================================================  =======  ======
+Cluster              Anchor registers                                    Mix      Flavour
+===================  ==================================================  =======  ======
+``arbiter``          ``arbiter.first_lane``, ``arbiter.head_way``,       logic    SLVT
+                     ``replay_queue.head_pointer``, ``bubble_*``
+``lane0`` to         ``r_valid``, ``r_replay``, ``r_suppressed`` and     logic    SLVT
+``lane3``            ``r_carry_mispredict`` of load port N
+``replay``           ``replay_queue.count``, ``tail_pointer``,           logic    LVT
+                     ``in_flight``, ``verify_count``
+``verify``           ``verify_buffer.place_valid``, ``report_*``,        logic    LVT
+                     ``fifo_count``, ``fifo_read``, ``fifo_write``
+``control``          ``regs.*``, the counters included                   logic    LVT
+``fill``             ``fill.*``                                          logic    LVT
+``set0`` to          ``a_set`` of load port N                            compare  SLVT
+``set3``
+``utag0`` to         ``r_hit`` of load port N                            compare  LVT
+``utag3``
+===================  ==================================================  =======  ======
+
+The bank arbiter, the replay queue's head service and its bubble logic decide
+which lane goes to which bank and when a replay wins. Stage R of each lane
+holds its arbitration request and the carry-mispredict result, so ECO 2
+(the starvation mask) touches the arbiter and every lane, and a carry or verify
+fix touches one lane. The stage-B set logic of each port is where ECO 1 (the
+real carry into the set index) was made. The queue's count, tail and verify
+counters hold its occupancy rules, and the verify places and the way-miss FIFO
+decide when a load is replayed. CTRL, the AXI4-Lite handshake registers and the
+eight event counters sit together by the west edge and take new control bits
+or events. The micro-tag compare of each port lies between its macro pair, and
+the fill's write hash feeds all four tables, so a hash fix needs XOR gates in
+five places.
+
+The arbitration loop and the set paths close with little setup margin, so their
+clusters are SLVT, the flavour that the repair steps use there. A used spare
+still adds some wire, because it sits up to 7 um from the gates it joins, and a
+change on those paths must be timed on extracted wires before it is taped out.
+
+The mixes use the cells and sizes that synthesis maps to, with a few stronger
+drives for long wires.
+
+=====================  =====  =======
+Cell                   logic  compare
+=====================  =====  =======
+``INVx1``              3      3
+``INVx2``              2
+``NAND2x1``            3      3
+``NAND2x2``            1
+``NOR2x1``             3      3
+``NOR2x2``             1
+``AND2x2``             3      8
+``OR2x2``              2      2
+``AOI21x1``            2      2
+``OAI21x1``            2      2
+``AOI22x1``            2
+``XOR2x2``             2      8
+``XNOR2x2``            1      6
+``BUFx2``              1      2
+``BUFx4f``             1
+``SDFHx1``             3      1
+Total                  32     40
+=====================  =====  =======
+
+As an example, take a change of hash 1 that rotates c3 by four bits instead of
+three. Seven tag bits change, and each copy needs about 12 XOR-type gates, 7
+AND gates, an inverter and a NOR2 for the select, which one ``compare`` cluster
+holds. The fill's copy is built from the ``fill`` cluster with the ``utag``
+cluster nearest to it.
+
+Every input of a spare, the flops' ``CLK``, ``SE`` and ``SI`` included, is tied
+low by a ``TIELOx1`` cell of its cluster, which drives at most 16 input pins,
+and every output is left open. A spare that is used gets its inputs by cutting
+its branch of the tie net and wiring the new net in its place. Spares and tie
+cells are fixed in place. Spare gates and tie cells are also ``dont_touch``, so
+no repair step of a later flow resizes or removes them. Spare flops are left
+without ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop
+if a later flow builds the tree again.
+
+Most flops of the block sit behind a clock gate, so the nearest leaf of a
+spare flop is usually gated (a counter's or an output register's), and a new
+flop there would load only when that gate opens. A used spare flop therefore
+takes its clock from the nearest ungated leaf of its clock, or from a gated
+leaf only where the gate's enable covers the new function. The spare list gives
+that leaf for each spare flop, with its distance. One more sink changes the
+leaf's skew by a picosecond or so. Its ``SE`` pin goes to the nearest
+``scan_en`` buffer net. The flop joins the chain of the nearest flop on the same
+leaf, between that flop and the next one, and the chain grows by one, well
+within its 5% balance. ``SDFHx1`` passes its scan input inverted to ``QN``, so
+the flop after it in the chain sees the inverted value, and the expected shift
+pattern is traced again from the netlist.
+
+The spares are placed into the routed base, after the hold ECO and before the
+filler, by the stage ``5_4_spares``. Each cluster takes the free sites nearest
+its centre and must lie within 15 um of it. Only the tie nets are new, and the
+signal wires of the base keep their places, except those that pass within
+minimum spacing of a spare's pins or obstructions, which are routed again. The
+stage fails if setup at SS loses more than 1 ps, if hold is missed, or if any
+slew, capacitance or fanout limit is broken. Spares placed after global
+placement would be seen by the tree, the router and every repair step, but
+every later stage would change, and a block that closes with 1.8 ps of setup
+margin would need its whole implementation closed again. In the routed base
+only the wires near the spares change.
+
+The stage writes the spare list, one line per cell with its name, cell, place,
+orientation, cluster, tie cell and, for a flop, the nearest ungated leaf of
+each clock. A metal-only ECO reads that list, kept as ``eco/spares.tsv``.
+``scripts/check_spares.tcl`` reads the list and a database and checks that
+every spare is there, fixed in its place, with every input on the net of its
+tie cell, every output open, and every listed leaf present.
 
 Sizes
 =====

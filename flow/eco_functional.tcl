@@ -37,7 +37,7 @@ close $file
 exec python3 scripts/eco_patch.py --base $eco_dir/base.v --synth $eco_dir/1_synth.v \
     --reference $eco_dir/base_reference.v --signals flow/eco_signals.tcl --neutral arbiter.starve_mask \
     --carry-operands adder.base adder.disp --carry-width 6 \
-    --locations $eco_dir/base_locations.txt --output $eco_dir/patch.tcl \
+    --locations $eco_dir/base_locations.txt --spares $::env(ECO_SPARES) --output $eco_dir/patch.tcl \
     --report $eco_dir/reports/${stage}_patch.rpt >@ stdout
 source $eco_dir/patch.tcl
 
@@ -247,9 +247,16 @@ foreach inst $new_insts {
 # are sized up on the worst paths while every cell of the base is held.
 read_constraints
 estimate_parasitics -placement
-set new_cells [get_cells -quiet eco_*]
+set new_cells [get_cells -quiet rev_*]
 set new_cells [concat $new_cells [get_cells -quiet {arbiter.loss_count* arbiter.starve_mask*}]]
-set_dont_touch [get_cells *]
+# The spares of the base are dont_touch already and stay so
+set held {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 unset_dont_touch $new_cells
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap" -skip_last_gasp -max_passes 200
 
@@ -267,7 +274,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-unset_dont_touch [get_cells *]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {[dict exists $base_locations [$inst getName]]} continue
     foreach iterm [$inst getITerms] {

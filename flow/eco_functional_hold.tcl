@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 proc report_new_paths {report label} {
     set flops [get_cells -quiet {arbiter.loss_count* arbiter.starve_mask*}]
     foreach change {set mask fanout} {
-        set cells [get_cells -quiet eco_${change}_*]
+        set cells [get_cells -quiet rev_${change}_*]
         if {$change eq "mask"} {
             set cells [concat $cells $flops]
         }

@@ -43,13 +43,31 @@ foreach line [split [string trim [read $file]] "\n"] {
 }
 close $file
 
+# Cells that the base lacks (the functional stage lists the base's cells).
+# They are the ones shifted below, and the router keeps their insides clear
+# of held wires.
+set base_cells [dict create]
+set file [open $build_dir/base_locations.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+    dict set base_cells [lindex $line 0] 1
+}
+close $file
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [string map {\\ {}} [$inst getName]]]
+        && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend new_cells $inst
+    }
+}
+
 # Incremental global route
 # The edits were made in an earlier session, so the incremental router never
 # saw them, and it routes a net again only when its pins have moved since it
 # started. One placed cell of each net is therefore shifted by 20 um while
 # the router starts and put back after. A new cell is taken where there is
-# one. Otherwise a base cell other than a register is taken, and its other
-# nets are routed too, since the router takes up their wires as well.
+# one. Otherwise a base cell other than a register or a clock buffer is
+# taken, and its other nets are routed too, since the router takes up their
+# wires as well.
 set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
@@ -63,17 +81,29 @@ set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set shifted [dict create]
 set extra {}
+
+# Cells of the clock tree stay put, so that none of its nets is routed again
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach net $nets {
     set cell ""
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {[string match eco_* [$inst getName]] || [string match {arbiter.loss_count*} [$inst getName]]
-            || [string match {arbiter.starve_mask*} [$inst getName]]} {
+        if {$inst in $new_cells} {
             set cell $inst
             break
         }
-        if {$cell eq "" && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+        if {$cell eq "" && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+                && ![on_clock_net $inst]} {
             set cell $inst
         }
     }
@@ -94,29 +124,12 @@ foreach net $nets {
 }
 # Nets of new cells that the list lacks, such as the clock leaf of the new
 # flops
-foreach inst [$block getInsts] {
-    if {![string match eco_* [$inst getName]] && ![string match {arbiter.loss_count*} [$inst getName]]
-        && ![string match {arbiter.starve_mask*} [$inst getName]]} continue
+foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set other [$iterm getNet]
         if {$other eq "NULL" || [$other isSpecial] || [dict exists $listed [$other getName]]} continue
         dict set listed [$other getName] 1
         lappend extra [$other getName]
-    }
-}
-# Cells that the base lacks, whose insides the router keeps clear of held
-# wires (the functional stage lists the base's cells)
-set base_cells [dict create]
-set file [open $build_dir/base_locations.txt]
-foreach line [split [string trim [read $file]] "\n"] {
-    dict set base_cells [lindex $line 0] 1
-}
-close $file
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $base_cells [string map {\\ {}} [$inst getName]]]
-        && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-        lappend new_cells $inst
     }
 }
 eco_start
@@ -151,7 +164,7 @@ check_placement -verbose
 
 # The edit script leaves the supply pins of the new cells open.
 global_connect
-check_stage
+check_routed_stage
 write_db $build_dir/$stage.odb
 
 # Extracted parasitics

@@ -754,7 +754,7 @@ proc eco_save_stage {stage} {
         error "$stage: check_antennas is not clean"
     }
     uplevel #0 source flow/net_names.tcl
-    check_stage
+    check_routed_stage
     write_db $build_dir/$stage.odb
 
     set start [clock seconds]
@@ -764,6 +764,55 @@ proc eco_save_stage {stage} {
     read_spef -corner ff $build_dir/$stage.spef
     read_constraints
     return [expr {[clock seconds] - $start}]
+}
+
+# Stage checks of a routed database that may hold spares
+# Spare flops keep their clock pins tied low until a change uses them, so
+# their clock pins are the only unclocked ones allowed. Otherwise this is
+# check_stage.
+proc check_routed_stage {} {
+    set block [ord::get_db_block]
+    tee -variable setup_log {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+        -unconstrained_endpoints -loops -generated_clocks}
+    if {[regexp {\S} $setup_log]} {
+        error "check_setup is not clean"
+    }
+    tee -variable clock_log {check_setup -verbose -no_clock}
+    set unclocked 0
+    foreach line [split $clock_log "\n"] {
+        if {![regexp {^\s+(\S+)/CLK$} $line -> inst_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![string match spare_* $inst_name]} {
+            error "check_setup: $inst_name is unclocked"
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstDriverInst]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+            error "check_setup: spare flop $inst_name has no tied clock pin"
+        }
+        incr unclocked
+    }
+    if {![regexp {There (?:are|is) (\d+) unclocked} $clock_log -> count]} {
+        set count 0
+    }
+    if {$count != $unclocked || ([regexp {\S} $clock_log] && $count == 0)} {
+        error "check_setup: $count unclocked pins, $unclocked of them on spare flops"
+    }
+
+    set open_supplies 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open_supplies
+            }
+        }
+    }
+    if {$open_supplies > 0} {
+        error "$open_supplies supply pins are unconnected"
+    }
+    check_power_grid -net VDD
+    check_power_grid -net VSS
 }
 
 # Limits of a hold ECO

@@ -32,7 +32,7 @@ report_checks -path_delay max -corner ss -from $head_way -digits 1 -fields {fano
 
 # New cells of each change
 foreach change {set mask} {
-    set cells [get_cells -quiet eco_${change}_*]
+    set cells [get_cells -quiet rev_${change}_*]
     if {$change eq "mask"} {
         set cells [concat $cells [get_cells -quiet -hierarchical {arbiter.loss_count* arbiter.starve_mask*}]]
     }

@@ -1,8 +1,9 @@
 # Ventnor-AGU filler, final database and post-route report
 
 source flow/setup.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_eco_hold.odb
+load_stage $build_dir/5_4_spares.odb
 
 set block [ord::get_db_block]
 
@@ -34,14 +35,14 @@ read_spef -corner ff $build_dir/6_final.spef
 read_constraints
 
 # Post-route report
-check_stage
+check_routed_stage
 report_stage 6_final 0
 set report $build_dir/reports/6_final.rpt
 
 # Markers of the full route and of the ECOs' routes
 # The revision, which is finished from its own routes, names them in
 # FINISH_ROUTES.
-set routes {5_route 5_2_eco_setup 5_3_eco_hold}
+set routes {5_route 5_2_eco_setup 5_3_eco_hold 5_4_spares}
 if {[info exists ::env(FINISH_ROUTES)]} {
     set routes $::env(FINISH_ROUTES)
 }

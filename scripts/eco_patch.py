@@ -521,12 +521,17 @@ def tcl(word):
     return '{' + word + '}'
 
 
+# New cells and nets take a prefix that no cell of the base has
+NEW_PREFIX = 'rev_'
+
+
 class Patch:
     def __init__(self, base, synth, cells):
         self.base = base
         self.synth = synth
         self.cells = cells
         self.counter = 0
+        self.spares = set()
         self.locations = {}
         self.near = None
         self.phase = 'set'
@@ -565,7 +570,7 @@ class Patch:
 
     def new_name(self, kind):
         self.counter += 1
-        return f'eco_{self.phase}_{kind}_{self.counter}'
+        return f'{NEW_PREFIX}{self.phase}_{kind}_{self.counter}'
 
     def reusable(self, value):
         """The net of that value nearest to the place being patched."""
@@ -857,7 +862,7 @@ class Patch:
                 if name not in self.base.instances:
                     continue
                 instance = self.base.instances[name]
-                if re.match(r'TIE', instance['cell']):
+                if re.match(r'TIE', instance['cell']) or name in self.spares:
                     continue
                 nets = [instance['pins'][pin] for pin in instance['outputs'] if pin in instance['pins']]
                 if any(self.base.loads[net] or net in self.base.outputs for net in nets):
@@ -1165,6 +1170,7 @@ def main():
                         help='operand registers of the set sum, below each port')
     parser.add_argument('--carry-width', type=int, default=6, help='low bits whose carry enters the set')
     parser.add_argument('--locations', help='instance places of the base, one "name x y" a line')
+    parser.add_argument('--spares', help='spare list of the base, whose cells are never swept')
     parser.add_argument('--output', help='Tcl file of the patch')
     parser.add_argument('--report')
     arguments = parser.parse_args()
@@ -1189,6 +1195,16 @@ def main():
     for point, net in reference.output_points.items():
         if point in base.output_points and not np.array_equal(base.value(base.output_points[point]), reference.value(net)):
             del patch.targets[point]
+    clashes = sorted(name for name in base.instances if name.startswith(NEW_PREFIX))
+    if clashes:
+        raise RuntimeError(f'base cells with the prefix {NEW_PREFIX}: {clashes[:5]}')
+    if arguments.spares:
+        for line in open(arguments.spares):
+            if line.strip() and not line.startswith('#'):
+                patch.spares.add(line.split('\t')[0])
+        missing = sorted(patch.spares - set(base.instances))
+        if missing or not patch.spares:
+            raise RuntimeError(f'spares not in the base netlist: {missing[:5]}')
     if arguments.locations:
         for line in open(arguments.locations):
             name, x, y = line.split()

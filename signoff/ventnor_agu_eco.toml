@@ -18,9 +18,10 @@ odb = "build/ventnor_agu_eco/$stage.odb"
 gds = "build/ventnor_agu_eco/6_final.gds"
 
 # Ports, pins, outline and clock tree as the base routed them. The four new
-# flops join existing clock leaves, so they are the only new sinks. Macros and
-# the grid have no item of their own here, and the grid's layers carry the new
-# wires, so the macros, grid and ir checks hold them.
+# flops join existing clock leaves, so they are the only new sinks. The
+# frozen table has no item for the macros and the supply wiring, and the
+# grid's layers carry the new wires, so scripts/check_revision.tcl compares
+# every macro's place and every supply net's wiring with the base.
 [frozen]
 start = "build/ventnor_agu/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
