@@ -12,6 +12,32 @@ proc fail {reason} {
     lappend failures $reason
 }
 
+# Shapes of one list that the other lacks, counted as a multiset
+proc unmatched {old new} {
+    set count {}
+    foreach shape $old {
+        dict incr count $shape
+    }
+    foreach shape $new {
+        dict incr count $shape -1
+    }
+    set removed {}
+    set added {}
+    dict for {shape number} $count {
+        for {set i 0} {$i < $number} {incr i} {
+            lappend removed $shape
+        }
+        for {set i $number} {$i < 0} {incr i} {
+            lappend added $shape
+        }
+    }
+    return [list [lsort -dictionary $removed] [lsort -dictionary $added]]
+}
+
+proc counted {number noun} {
+    return "$number $noun[expr {$number == 1 ? "" : "s"}]"
+}
+
 proc finish {} {
     global failures start_time
     puts "run time [expr {[clock seconds] - $start_time}] s"
@@ -116,6 +142,109 @@ if {[llength $moved] > $move_limit} {
     fail "[llength $moved] base instances moved, more than $move_limit"
 }
 
+# Macros and supply wiring
+proc macros {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match BLOCK* [$master getType]]} {
+            dict set found [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $found
+}
+
+proc supply_nets {block} {
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            lappend found [$net getName]
+        }
+    }
+    return [lsort $found]
+}
+
+# Every special shape as layer or via, box and shape type
+proc special_shapes {net} {
+    set shapes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set name [$via getName]
+            } else {
+                set name [[$box getTechLayer] getName]
+            }
+            lappend shapes "$name [$box getWireShapeType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+    return $shapes
+}
+
+foreach role {base revision} {
+    set macros($role) [macros $block($role)]
+}
+set changed_macros {}
+dict for {name place} $macros(base) {
+    if {![dict exists $macros(revision) $name]} {
+        lappend changed_macros "$name removed"
+    } elseif {[dict get $macros(revision) $name] ne $place} {
+        lappend changed_macros "$name [dict get $macros(revision) $name], base $place"
+    }
+}
+dict for {name place} $macros(revision) {
+    if {![dict exists $macros(base) $name]} {
+        lappend changed_macros "$name added"
+    }
+}
+
+puts ""
+puts [format "%-34s %8s %8s %8s" "Frozen" base revision changed]
+puts [format "%-34s %8d %8d %8d" "  macros" [dict size $macros(base)] [dict size $macros(revision)] [llength $changed_macros]]
+set supply_faults {}
+foreach name [supply_nets $base] {
+    set old [special_shapes [$base findNet $name]]
+    set other [$revision findNet $name]
+    if {$other eq "NULL"} {
+        puts [format "%-34s %8d %8s" "  $name special shapes" [llength $old] -]
+        lappend supply_faults "supply net $name not in the revision"
+        continue
+    }
+    set new [special_shapes $other]
+    lassign [unmatched $old $new] only_base only_revision
+    set count [expr {[llength $only_base] + [llength $only_revision]}]
+    puts [format "%-34s %8d %8d %8d" "  $name special shapes" [llength $old] [llength $new] $count]
+    if {$count == 0} continue
+    foreach shape [lrange $only_base 0 2] {
+        puts "  $name only in the base: $shape"
+    }
+    foreach shape [lrange $only_revision 0 2] {
+        puts "  $name only in the revision: $shape"
+    }
+    set first_base [expr {[llength $only_base] ? " ([lindex $only_base 0])" : ""}]
+    set first_revision [expr {[llength $only_revision] ? " ([lindex $only_revision 0])" : ""}]
+    lappend supply_faults "$name special wiring differs: [counted [llength $only_base] {base shape}]$first_base and [counted [llength $only_revision] {revision shape}]$first_revision unmatched"
+}
+foreach name [supply_nets $revision] {
+    if {[$base findNet $name] eq "NULL"} {
+        lappend supply_faults "supply net $name not in the base"
+    }
+}
+foreach change [lrange $changed_macros 0 9] {
+    puts "  macro $change"
+}
+
+if {[llength $changed_macros] > 0} {
+    set more [expr {[llength $changed_macros] > 1 ? " and [expr {[llength $changed_macros] - 1}] more" : ""}]
+    fail "[counted [llength $changed_macros] macro] moved or changed: [lindex $changed_macros 0]$more"
+}
+foreach fault $supply_faults {
+    fail $fault
+}
+
 # New flops on existing clock leaves
 # A leaf is a base net that reaches the clock pin of a flop. Clock gates are
 # sequential too, but a net that feeds only gates is not a leaf.
@@ -204,6 +333,144 @@ foreach flop $new_flops {
     if {![string match ok* $verdict]} {
         fail "new flop $name: $verdict"
     }
+}
+
+# Clock-path wiring
+# The clock tree is frozen, so every base net from a clock port through
+# buffers, inverters, delay cells and clock gates to the clock pins keeps its
+# wire. Only the leaves that gain new flops may be routed again.
+set clock_ports {clk axi_clk}
+
+proc clock_path_nets {block ports} {
+    set found {}
+    set pending {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fail "no clock port $port in the base"
+            continue
+        }
+        lappend pending [$bterm getNet]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lreplace $pending end end]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                set through [expr {[string match ICG* [$master getName]]
+                                   && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
+            } else {
+                set inputs 0
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+                        incr inputs
+                    }
+                }
+                set through [expr {[$master getType] eq "CORE" && $inputs == 1}]
+            }
+            if {!$through} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Every routed shape as layer and box, or via and its origin
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc wire_shapes {net} {
+    global path_iterator wire_path path_shape
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $wire_path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes "[$via getName] [$shape getViaXY]"
+            } else {
+                lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+
+set new_leaves {}
+foreach flop $new_flops {
+    foreach pin [clock_pins $flop] {
+        if {[$pin getNet] ne "NULL"} {
+            dict set new_leaves [[$pin getNet] getName] 1
+        }
+    }
+}
+
+set clock_nets [clock_path_nets $base $clock_ports]
+set compared 0
+set routed(base) 0
+set routed(revision) 0
+set rerouted {}
+foreach name [lsort [dict keys $clock_nets]] {
+    if {[dict exists $new_leaves $name]} continue
+    incr compared
+    set old [wire_shapes [dict get $clock_nets $name]]
+    if {[llength $old]} {
+        incr routed(base)
+    }
+    set other [$revision findNet $name]
+    if {$other eq "NULL"} {
+        lappend rerouted [list $name "not in the revision"]
+        continue
+    }
+    set new [wire_shapes $other]
+    if {[llength $new]} {
+        incr routed(revision)
+    }
+    if {$old ne $new} {
+        lassign [unmatched $old $new] only_base only_revision
+        lappend rerouted [list $name "[counted [llength $only_base] {base shape}] and [counted [llength $only_revision] {revision shape}] unmatched"]
+    }
+}
+
+puts ""
+puts [format "%-34s %8s %8s" "Clock-path nets" base revision]
+puts [format "%-34s %8d" "  from [join $clock_ports { and }]" [dict size $clock_nets]]
+puts [format "%-34s %8d" "  leaves of new flops, left out" [expr {[dict size $clock_nets] - $compared}]]
+puts [format "%-34s %8d" "  compared" $compared]
+puts [format "%-34s %8d %8d" "  with a routed wire" $routed(base) $routed(revision)]
+puts [format "%-34s %8s %8d" "  rerouted" "" [llength $rerouted]]
+foreach entry [lrange $rerouted 0 9] {
+    puts "  rerouted [lindex $entry 0]: [lindex $entry 1]"
+}
+# An unrouted base would let every comparison pass.
+if {$routed(base) == 0} {
+    fail "no routed clock-path net in the base"
+}
+if {[llength $rerouted] > 0} {
+    set names {}
+    foreach entry [lrange $rerouted 0 9] {
+        lappend names [lindex $entry 0]
+    }
+    set more [expr {[llength $rerouted] > 10 ? " and [expr {[llength $rerouted] - 10}] more" : ""}]
+    fail "[counted [llength $rerouted] {clock-path net}] rerouted: [join $names {, }]$more"
 }
 
 # Scan chains

@@ -87,6 +87,76 @@ foreach pin [list $segment_start $segment_end $receiver] net $nets {
     $pin connect $net
 }
 
+# One macro moved by one site
+# The database refuses a new origin for a FIRM instance, so the macro is
+# PLACED while it moves and gets its own status back afterwards.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[string match BLOCK* [[$inst getMaster] getType]]} {
+        lappend macros [list [$inst getName] $inst]
+    }
+}
+set macro [lindex [lsort -index 0 $macros] 0 1]
+set status [$macro getPlacementStatus]
+lassign [$macro getLocation] x y
+$macro setPlacementStatus PLACED
+$macro setLocation [expr {$x + $site_width}] $y
+$macro setPlacementStatus $status
+write_db $cases/macro_moved.odb
+$macro setPlacementStatus PLACED
+$macro setLocation $x $y
+$macro setPlacementStatus $status
+
+# The westmost M5 strap of VDD cut to half its length
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+            lappend straps [list [$box xMin] [$box yMin] $box]
+        }
+    }
+}
+set strap [lindex [lsort -integer -index 1 [lsort -integer -index 0 $straps]] 0 2]
+set swire [$strap getSWire]
+set layer [$strap getTechLayer]
+set corners [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]
+set type [$strap getWireShapeType]
+odb::dbSBox_destroy $strap
+lassign $corners x_min y_min x_max y_max
+set strap [odb::dbSBox_create $swire $layer $x_min $y_min $x_max [expr {($y_min + $y_max) / 2}] $type]
+write_db $cases/strap_cut.odb
+odb::dbSBox_destroy $strap
+odb::dbSBox_create $swire $layer {*}$corners $type
+
+# The first routed clock net on a straight M4 wire between two of its cells
+# The old wire is detached and attached again afterwards, so the later copies
+# keep the base routing.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [$net getITermCount] >= 2} {
+        lappend clock_nets [list [$net getName] $net]
+    }
+}
+if {[llength $clock_nets] == 0} {
+    error "no routed clock net in the base"
+}
+set clock_net [lindex [lsort -index 0 $clock_nets] 0 1]
+lassign [[[lindex [$clock_net getITerms] 0] getInst] getLocation] x_start y_start
+lassign [[[lindex [$clock_net getITerms] 1] getInst] getLocation] x_end
+set wire [$clock_net getWire]
+$wire detach
+set replacement [odb::dbWire_create $clock_net]
+set encoder [odb::new_dbWireEncoder]
+$encoder begin $replacement
+$encoder newPath [[$db getTech] findLayer M4] ROUTED
+$encoder addPoint $x_start $y_start
+$encoder addPoint $x_end $y_start
+$encoder end
+odb::delete_dbWireEncoder $encoder
+write_db $cases/clock_wire.odb
+odb::dbWire_destroy $replacement
+$wire attach $clock_net
+
 # A new scan flop in front of an existing one, on that flop's clock net and
 # scan enable
 set flops {}

@@ -46,6 +46,12 @@ expect() {
 expect moved_300 "$cases/moved_300.odb" "REVISION PASS"
 expect moved_301 "$cases/moved_301.odb" "REVISION FAIL 301 base instances moved, more than 300"
 expect unbalanced "$cases/unbalanced.odb" "REVISION FAIL revision clk chains 549 to 630 flops, not within 5%"
+expect macro_moved "$cases/macro_moved.odb" \
+  'REVISION FAIL 1 macro moved or changed: load\[0\].port.utag.high_ways.macro fakeregfile_64x64 39096 2160 MY, base fakeregfile_64x64 39042 2160 MY'
+expect strap_cut "$cases/strap_cut.odb" \
+  "REVISION FAIL VDD special wiring differs: 1 base shape (M5 STRIPE 2592 2407 2712 102893) and 1 revision shape (M5 STRIPE 2592 2407 2712 52650) unmatched"
+expect clock_wire "$cases/clock_wire.odb" \
+  "REVISION FAIL 1 clock-path net rerouted: axi_clk_root_delay11100"
 expect leaf_flop "$cases/leaf_flop.odb" "REVISION PASS"
 expect new_clock_flop "$cases/new_clock_flop.odb" \
   "REVISION FAIL new flop selftest_new_clock_flop: net not in base"
