@@ -189,6 +189,22 @@ def main():
 
     failures = []
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
+
+    # Unused spare flops join no chain until a metal change uses them: their
+    # clock, scan enable and scan input are tied low and their output is open
+    def tied(name, pin):
+        net = netlist.pins[name].get(pin)
+        driver = netlist.driver.get(netlist.net(net)) if net else None
+        return driver is not None and driver[0] != "port" and netlist.cells[driver[0]].startswith("TIELO")
+
+    def open_output(name):
+        net = netlist.pins[name].get("QN")
+        return net is None or not netlist.loads[netlist.net(net)] and not netlist.port_loads[netlist.net(net)]
+
+    spares = [name for name in scan_flops
+              if all(tied(name, pin) for pin in ("CLK", "SE", "SI")) and open_output(name)]
+    scan_flops = [name for name in scan_flops if name not in set(spares)]
+    print(f"scan: {len(spares)} unused spare flops left out")
     plain_flops = [name for name, cell in netlist.cells.items() if PLAIN_FLOP.match(cell)]
     if plain_flops:
         failures.append(f"{len(plain_flops)} flops or latches are not scan flops, for example {plain_flops[0]}")
