@@ -383,10 +383,28 @@ proc scan_loads {net} {
     return $found
 }
 
+# Unused spare flops join no chain until a metal change uses them: their
+# clock, scan enable and scan input are tied low and their output is open
+proc tied_low {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstDriverInst]
+    return [expr {$driver ne "NULL" && [string match TIELO* [[$driver getMaster] getName]]}]
+}
+
 set flops {}
 set tied 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm QN] getNet]
+    if {[tied_low $inst CLK] && [tied_low $inst SE] && [tied_low $inst SI]
+            && ($output eq "NULL" || [$output getITermCount] + [$output getBTermCount] == 1)} {
+        incr spare_flops
+        continue
+    }
     lappend flops $inst
     set scan_net [[$inst findITerm SI] getNet]
     if {$scan_net eq "NULL" || [$scan_net getName] eq "scan_tie_low"} {
@@ -399,7 +417,7 @@ foreach inst [$block getInsts] {
         incr plain
     }
 }
-judge [expr {$plain == 0}] "every flop is a scan flop ($plain plain, [llength $flops] scan)"
+judge [expr {$plain == 0}] "every flop is a scan flop ($plain plain, [llength $flops] scan, $spare_flops unused spares)"
 
 if {$tied == [llength $flops]} {
     puts "NOTE scan chains are not stitched yet in this database"
