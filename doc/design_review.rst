@@ -543,7 +543,7 @@ changed.
        change on these paths must be timed on extracted wires, because a spare
        still sits a few microns from the gates that it joins.
      - Cluster reach in the spare stage report
-     - see P24
+     - P24: arbiter and lanes within 6.3 um, SLVT; no metal-only trial
    * - S2
      - high
      - ECO 1 and the carry check: the set logic of ports 0 to 2 lay 38 to 55
@@ -552,7 +552,7 @@ changed.
      - One ``set`` cluster per port at ``a_set`` (compare mix, SLVT), and the
        carry check in each lane's cluster.
      - Cluster reach in the spare stage report
-     - see P24
+     - P24: set clusters within 6.5 um of their centres
    * - S3
      - high
      - 8,491 of 8,901 flops sit behind a clock gate. The nearest leaf of the
@@ -563,7 +563,7 @@ changed.
        leaf and its distance for every spare flop, and the check fails on a
        listed leaf that the database lacks.
      - ``eco/spares.tsv``, ``scripts/check_spares.tcl``
-     - see P24
+     - P24: nearest ungated clk leaf within 14.6 um for all clusters but fill (31.3 um)
    * - S4
      - high
      - A spare flop with its clock pin tied low makes ``check_setup`` report
@@ -576,7 +576,7 @@ changed.
        must choose its leaf by function (S3).
      - ``check_stage`` on the spare stage and the final stage, sign-off
        ``clocks`` and ``constrained``
-     - see P24
+     - P24: spare and final stages pass, sign-off clocks and constrained pass
    * - S5
      - medium
      - A hash fix (rotate c3 by four bits in hash 1) needs 12 XOR-type and 7
@@ -596,7 +596,7 @@ changed.
        Placing spares only under sites with no wire was not taken, because
        it would move clusters away from their logic.
      - Spare stage limits, sign-off ``slack`` and ``electrical``
-     - see P24
+     - P24: no limit broken, setup +1.34 to +1.03 ps on the flow's timer
    * - S7
      - medium
      - The spares change the base layers, so the base is signed off again in
@@ -607,7 +607,7 @@ changed.
        closure again. In the routed base only the wires near the spares
        change, and the stage checks setup, hold and the electrical limits.
      - Sign-off of the base with spares
-     - see P24
+     - P24: base SIGNOFF PASS
    * - S8
      - low
      - Spares were placed as movable cells, so a later legaliser or repair
@@ -643,7 +643,7 @@ own records. The findings and their fixes in release 1.1 follow.
      - ``scripts/check_revision.tcl`` compares every macro's place and
        orientation and every supply net's special wiring with the base.
      - ``tests/revision/run.sh`` (``macro_moved``, ``strap_cut``)
-     - see P24
+     - tests/revision/run.sh on a routed base stage; not yet on a revision
    * - F2
      - medium
      - The revision's nets stage picked the cells to shift by the pattern
@@ -655,7 +655,7 @@ own records. The findings and their fixes in release 1.1 follow.
        clock net. The revision check compares the wiring of every clock-path
        net with the base and allows a change only on the leaf of a new flop.
      - ``tests/revision/run.sh`` (``clock_wire``), ``make eco-check``
-     - see P24
+     - tests/revision/run.sh; the P24 revision stopped before its route
    * - F3
      - low
      - ``tests/rtl_equiv`` was written while the sign-off's ``rtl`` check
@@ -663,21 +663,23 @@ own records. The findings and their fixes in release 1.1 follow.
      - Removed. The sign-off's ``rtl`` check proves the netlist against the
        RTL on both revisions and passed from P22 on.
      - Sign-off ``rtl``
-     - see P24
+     - P24: rtl passes on the base
    * - F4
      - low
      - Every ``make`` streamed the GDS again, because make deleted the pattern
        rule's hash as an intermediate file.
      - The hash is marked precious.
      - A second ``make`` on a built tree
-     - see P24
+     - P24: second make ran no stage
    * - F5
      - medium
      - The revision's ``rtl`` check rested on random runs for
        ``replay_queue.verify_count[1]`` to ``[4]``.
-     - See the run record of P24 for the cause.
+     - None yet. The base of P24, which has no gate of the ECOs, leaves the
+       same four points undecided, so the netlist edit is not the cause. The
+       next state is a five-bit sum that the check's proof gives up on.
      - Sign-off ``rtl``, ``points.txt``
-     - see P24
+     - open: the base shows the same four points (P24)
    * - F6
      - low
      - The documents said that each macro was taken at 1.5 mW for power and
@@ -686,4 +688,4 @@ own records. The findings and their fixes in release 1.1 follow.
      - The specification and the integration notes say so, and the README
        gives the power breakdown of the sign-off run.
      - Sign-off ``power``
-     - see P24
+     - P24: 69.2 mW, 51.8 mW of it macros

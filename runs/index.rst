@@ -449,6 +449,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 0
      - 53,606 / 53,771
      - 8,153 / 8,171
+   * - P24
+     - 462c340 to 64c6b2c, 1.0's stages to the flavour swaps, then the 1.1 flow
+     - Base with 608 spares: SIGNOFF PASS, own checks fail on utilization (50.3%); revision stopped in its nets stage with one short
+     - +0.96 / n/a
+     - 0
+     - +3.6 / n/a
+     - n/a
+     - 0
+     - 54,307 / n/a
+     - 8,231 / n/a
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -488,3 +498,4 @@ Records:
 - `The functional ECO revision on P22, third route (ECO B) <p22_eco_revision_b.rst>`_
 - `P23, one make signoff from a clean checkout <p23_clean_signoff.rst>`_
 - `Release runs for 1.0 <release_1_0.rst>`_
+- `P24, spare cells in the routed base (release 1.1) <p24_spares.rst>`_

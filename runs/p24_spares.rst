@@ -1,0 +1,152 @@
+==================================================
+P24, spare cells in the routed base (release 1.1)
+==================================================
+
+P24 is the first build of the release 1.1 flow: the spare stage ``5_4_spares``,
+the revision's ``rev_`` cells and the checks of F1 to F6 (Ventnor-AGU design
+review, Review of release 1.0). It ran in a clone of main at 462c340 with
+``build`` linked to a folder that held the stages of a build of 1.0's flow
+(b89e61a) up to the flavour swaps (``5_2_eco``). Those stages read exactly the
+same files in both commits, so make kept them, and it ran every stage from the
+setup ECO on, because the routed-ECO procedures changed. The clone was moved to
+1b0915b (the revision check) and f1503fe (``eco/spares.tsv``) before the stages
+that read them. It is therefore not a clean checkout, and the clean
+``make signoff`` of release 1.1 is still to be run.
+
+Spare stage
+===========
+
+``make final views`` took 1 h 51 min from the setup ECO, 68 minutes of it in the
+spare stage's routing.
+
+.. code-block:: text
+
+   608 spare cells and 93 tie cells in 17 clusters, 0 existing cells moved
+   93 nets changed, 93 routed, 188 held nets freed (142 of them changed),
+   6 router rounds, 0 router markers
+   run time (s): place 2 route 4110 extraction 77
+
+Each cluster lies within 6.5 um of its centre (limit 15 um).
+
+========  =======  =========  ======  ======  ==========
+Cluster   Anchors  Registers  x (um)  y (um)  Reach (um)
+========  =======  =========  ======  ======  ==========
+arbiter   514      27         87.45   52.52   6.0
+replay    688      27         76.87   57.38   6.0
+verify    754      85         66.18   51.44   6.0
+control   1265     294        11.56   26.32   5.9
+fill      536      105        102.09  19.84   4.4
+lane0     82       4          84.05   60.34   5.8
+lane1     80       4          85.37   61.42   6.3
+lane2     84       4          90.05   57.38   6.1
+lane3     82       4          88.80   51.44   6.1
+set0      33       6          85.70   90.31   6.0
+set1      38       6          93.69   86.81   6.5
+set2      40       6          112.78  93.28   5.9
+set3      48       6          151.88  59.80   6.5
+utag0     263      1          53.33   6.34    4.8
+utag1     310      1          87.16   7.42    5.1
+utag2     313      1          120.85  7.42    5.0
+utag3     280      1          154.33  6.88    4.8
+========  =======  =========  ======  ======  ==========
+
+The freed nets are held wires within minimum spacing of a spare's pin or
+obstruction. Most of them pass over the M2 obstructions of the 35 ``SDFHx1``
+spares, and six of the first 127 were clock nets near the spares. A scratch placement on the
+routed database showed that moving spare flops by a few rows does not help,
+because almost every site has an M2 wire across a flop's width, so that was
+not kept. The scratch router left 127 markers after its first round, 65 after
+the second and 78 after the third, and the first router check after round six
+found 18 markers between routed and held nets. Two more checks freed 16 and 2
+nets, and the third was clean.
+
+On the flow's timer the stage cost 0.3 ps of setup and no hold.
+
+=====================  =========  =========  ===========
+Stage                  Setup SS   Hold FF    Cells
+=====================  =========  =========  ===========
+Setup ECO              +1.60 ps   +0.20 ps
+Hold ECO               +1.34 ps   +3.57 ps
+Spares                 +1.03 ps   +3.57 ps
+Final                  +1.0 ps    +3.6 ps    54,307
+=====================  =========  =========  ===========
+
+The final database has 0 router markers, 50% utilization and 6.3% SLVT cells
+(the nine SLVT clusters add 320 cells to that share).
+
+A second ``make final views`` on the built tree, run by ``make signoff``, ran
+no stage and left the GDS and its hash with their times of 18:26 (F4).
+
+Sign-off
+========
+
+``make signoff SIGNOFF_ARGS=--record`` ran from 18:30 to 19:41 and ended with
+an error: the base passed the sign-off command and failed two own checks, and
+the revision stopped in its nets stage.
+
+Base revision: ``SIGNOFF PASS ventnor_agu: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` (its timing audits took 46 min).
+structure, equiv, lvs and gatesim pass with the spares in the netlist, and the
+clocks and constrained audits pass with the spare flops' clock pins tied low.
+
+==========================  ==========================  =====================
+Figure                      P24 (1.1 flow)              P22 (release 1.0)
+==========================  ==========================  =====================
+Setup, SS                   +0.96 ps                    +1.8 ps
+Hold, FF / TT / SS          +3.6 / +8.7 / +17.6 ps      +3.6 / +8.7 / +17.6 ps
+Signal slew, SS             319.7 ps (limit 320)        319.8 ps
+Clock-pin slew, TT          54.4 ps (limit 60)          54.4 ps
+IR drop, TT                 1.42%                       1.42%
+Placed cells                54,307                      53,606
+Utilization                 50.3%                       50%
+Power, TT                   69.2 mW                     69.2 mW
+==========================  ==========================  =====================
+
+Setup is 0.8 ps thinner than in 1.0, on the same path
+(``iss_ld0_base_src[0]`` into ``load[0].port.adder.base[12]``). The flow's
+timer read +1.34 ps before the spare stage and +1.03 ps after it, whose router
+moved 142 held wires. The stages before it were not compared with 1.0's
+databases. Hold and slew are as in 1.0.
+
+The power check gives 69.2 mW at TT, of which 51.8 mW is macro power, 6.48 mW
+an instance: the 1.5 mW of the configuration on top of about 4.98 mW from the
+macro's Liberty model. The logic draws 17.4 mW (clock 5.2, sequential 5.5,
+combinational 6.7), and the IR drop of 1.42% is measured with that macro
+power (F6).
+
+The ``rtl`` check passes on the base with the note that 4 of 28,144 compare
+points rest on 20,000 random cycles, the same ``replay_queue.verify_count[1]``
+to ``[4]`` as in the revision. The base has no gate of the ECOs, so the netlist
+edit is not the cause (F5). A run of the check on the revision's netlist edit
+of this flow listed the same four points as undecided registers in
+``points.txt``, with 17 of ECO 2's mask gates in their fan-in. The records of
+1.0 do not say whether its base had the note.
+
+Own checks of the base:
+
+- ``make check-spares``: ``SPARES PASS`` (608 spares, 573 gates and 35 flops,
+  93 tie cells), the flow's list equal to ``eco/spares.tsv``, and
+  ``SPARE CASES PASS`` on the nine copies.
+- Scan shift failed: ``scan: FAIL 35 scan flops are on no chain, for example
+  spare_arbiter_30``. The scan check and the floorplan check now leave out
+  unused spare flops (clock, scan enable and scan input tied low, output open).
+  Run again on the same database: ``SCAN PASS 16 chains, 1245 shift cycles``,
+  and the floorplan check finds every one of 8,901 scan flops on a chain.
+- The floorplan check still fails on ``core utilization 50.3% is within 40 to
+  50%``. The spares and tie cells add 0.4 points. This is open.
+- Macro input pins: worst +12.0 ps at FF. ``scripts/check_targets.py``:
+  ``TARGETS PASS``. XCHECK, load rate (3.460 at ``RQ_DEPTH`` 16 and 48), target
+  cases and the three formal proofs pass.
+
+ECO revision: the netlist edit took the new base without a change in its
+figures (188 cells added, 24 removed, 0 base instances moved, the four new
+flops on ``clknet_leaf_2_clk_regs``) and kept every spare. The nets stage
+routed 405 nets and freed 20 held nets over the new cells. After six rounds
+(57 minutes) one short was left on M2 at (95.2, 92.7) um between the held net
+``_04182_`` and the routed net ``net8820``, and the stage stopped. The
+revision has no route, views or sign-off on the 1.1 flow yet, so its spare
+check, the revision check of F1 and F2 on a real revision and its sign-off
+are open.
+
+Not run: ``make signoff`` from a clean checkout, the ``--release`` runs and the
+tag ``v1.1``.

@@ -12,8 +12,42 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 
 ## Status
 
-**Both revisions are signed off.** `signoff run --release` passed on each, on the
-same build folder:
+**Release 1.1 is under way and not signed off yet.** It adds 608 spare cells to the
+base for a metal-only stepping and carries them into the ECO revision
+([doc/specification.rst](doc/specification.rst), Spare cells), and it closes the
+findings of the release 1.0 review (F1 to F6 in
+[doc/design_review.rst](doc/design_review.rst)). The changes from 1.0:
+
+- The base gets a stage `5_4_spares` after the hold ECO: 608 spares in 17 clusters
+  and 93 tie cells, placed into free sites of the routed base, fixed, gates and tie
+  cells `dont_touch`, the tie nets routed with the routed-ECO machinery. The spare
+  list is `eco/spares.tsv`, checked by `scripts/check_spares.tcl` (`make check-spares`,
+  and in `make eco-check` on the revision).
+- The revision's cells take the prefix `rev_`, its nets stage takes the new cells
+  from the base's instance list and shifts no cell of the clock tree (F2), and the
+  revision check compares macros, supply wiring and clock-path wiring with the base
+  (F1, F2).
+- `tests/rtl_equiv` is removed (F3), the GDS hash is kept so that a second `make`
+  streams nothing (F4), and the documents give the macro power that the IR-drop
+  analysis really uses (F6). F5 is open: its cause is found, not fixed (Notes).
+
+Run P24 ([runs/p24_spares.rst](runs/p24_spares.rst), 462c340 to 64c6b2c) is the
+first build of the 1.1 flow. It is not a clean checkout: its stages to the flavour
+swaps were taken from a build of 1.0's flow whose inputs are unchanged, and make ran
+the rest. Its base with the spares gave `SIGNOFF PASS ventnor_agu: 28 passed`, with
+setup +0.96 ps at SS (1.0: +1.8 ps, on the same path), hold +3.6 ps at FF, signal
+slew 319.7 ps of 320 and IR drop 1.42%. Its own checks passed but two: scan shift and
+the floorplan check counted the 35 unused spare flops as off-chain (both checks now
+leave them out, and scan shift then passed on that database), and the floorplan check
+still fails on utilization, 50.3% against its 50%. The ECO revision stopped in its
+nets stage with one short left after six router rounds, so it has no route or
+sign-off on the 1.1 flow yet. `make signoff` from a clean checkout, the `--release`
+runs and the tag `v1.1` are still to come.
+
+### Release 1.0
+
+**Both revisions of release 1.0 are signed off.** `signoff run --release` passed on
+each, on the same build folder:
 
 - Base revision, run P22: `SIGNOFF PASS ventnor_agu: 29 passed` with `--release` at
   846947b (00:48 to 01:16, [runs/release_1_0.rst](runs/release_1_0.rst)), after its
@@ -128,7 +162,8 @@ equivalence proofs of the two mutants that survive the testbench (`make formal`,
 The base revision is built stage by stage with `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make eco` (flavour swaps), `make eco-setup`
 (slew repair, sizing and pin swaps on the routed database), `make eco-hold` (hold
-cells and clock-pin buffers), `make final` (fill, netlist, DEF, SPEF and GDS) and
+cells and clock-pin buffers), `make spares` (spare cells and their tie nets in the
+routed base), `make final` (fill, netlist, DEF, SPEF and GDS) and
 `make views` (Liberty and SPEF at SS, TT and FF, each in its own session, the SDC of
 each mode and the LEF abstract). Each stage runs again only when the hash of what it
 reads changes. The ECO revision follows from the base's final database with
@@ -149,10 +184,11 @@ the revision's routed stages, and `make signoff-eco` on the ECO revision after t
 The own checks are scan shift through every chain,
 the four-state reset check, the load-rate tests, the formal proofs,
 `scripts/check_targets.py` on both layouts and abstracts,
-the floorplan check, the macro pin hold list and `make eco-check`. The RTL against
-the netlist is the sign-off command's `rtl` check (passed on P22); the project's own
-proof in `tests/rtl_equiv`, written while that check failed on P16, still reaches no
-verdict and is not run by `make signoff`. From a clean
+the floorplan check, the macro pin hold list, the spare check (`make check-spares`)
+and `make eco-check`. The RTL against the netlist is the sign-off command's `rtl`
+check. The project's own proof that stood in for it while it failed on P16 reached no
+verdict and was removed in 1.1 (F3 in [doc/design_review.rst](doc/design_review.rst)).
+In release 1.0, from a clean
 checkout `make signoff` took 3 h 56 min on 15 cores in P23 (base to its views 2 h 27 min
 with detailed routing 1 h 25 min at 12 threads; base sign-off 28 min beside the
 revision's stages, 63 min; the revision's sign-off 26 min). It does not run in CI.
@@ -173,8 +209,7 @@ under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, `patch` for
   ([doc/integration.rst](doc/integration.rst)).
 - Known weaknesses: the formal proof `way_miss_fifo_slot_limit` needs 300 to 450 s
   in its last stage on an idle machine and hits its 900 s limit under a full load,
-  as it did beside the routed ECOs at bc7290a; `tests/rtl_equiv` reaches no verdict;
-  the workload gives exactly the same load rate at `RQ_DEPTH` 16 and 48 (3.460)
+  as it did beside the routed ECOs at bc7290a; the workload gives exactly the same load rate at `RQ_DEPTH` 16 and 48 (3.460)
   because the replay queue holds at most 11 entries in its window and never freezes
   issue, so the two depths run cycle for cycle alike (the load-rate test prints the
   occupancy). In scratch runs with the bench's carry-mispredict rate raised (not in the
@@ -185,15 +220,17 @@ under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, `patch` for
   (both on `iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`), signal slew
   319.8 and 319.9 ps against 320, hold +3.6 and +4.0 ps at FF. A change of tool
   version or thread count that moves any of them reruns the stages and may miss.
-- The ECO revision's `rtl` check rests on 20,000 random cycles, not a proof, for 4
-  of 28,154 compare points (`replay_queue.verify_count[1]` to `[4]`).
-- The revision's nets stage picks the cells that it shifts for the incremental global
-  route by the name pattern `eco_*`, which also matches the base's clock-pin buffers,
-  so their 14 nets and the delay-chain nets that they split are routed again in the
-  revision.
-- The GDS of each revision is written again on every `make` that reaches it: make
-  deletes the hash file of the pattern rule as an intermediate file. The stream is the
-  same but for its dates.
+- The `rtl` check rests on 20,000 random cycles, not a proof, for 4 of 28,154 compare
+  points (`replay_queue.verify_count[1]` to `[4]`) of the ECO revision in 1.0, and
+  in P24 for the same four points of the base (4 of 28,144), which has no gate of the
+  ECOs. Their `points.txt` lists them as undecided registers. The next state of the
+  verify count is a five-bit sum of the verify places, the FIFO count and the
+  way-miss count, and the check's proof gives up on it, so the cause is not the
+  netlist edit. Bit 0, a parity, is proved.
+- The spare stage frees every held net with a wire near a spare's pins or
+  obstructions, 188 nets in P24, most of them over the M2 obstructions of the 35
+  spare flops, and routes them again with the tie nets. Its scratch router needed six
+  rounds and three checks (68 minutes) to end without a marker.
 
 ## RTL freeze
 
