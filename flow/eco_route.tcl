@@ -418,7 +418,11 @@ proc eco_wire_summary {net} {
 # stops after four passes, since later passes cannot clear a marker against
 # held wires and took four minutes each on P16. Six rounds leave room for
 # the neighbours of freed nets to be freed in turn, since with three the
-# last round of P20 D's setup ECO stuck at 54 markers. The routed wires are then
+# last round of P20 D's setup ECO stuck at 54 markers. A last round that
+# leaves markers against held wires frees their nets and runs again, at most
+# twice: P24's revision ended its sixth round with one M2 short between a
+# routed and a held net, which a round with that net free can clear. The
+# routed wires are then
 # copied back from the scratch session's DEF. With crop set, the scratch
 # session keeps only the cells and wires near the guides of the open nets,
 # and a round whose wires leave that window is routed again in full.
@@ -553,6 +557,7 @@ proc eco_route_rounds {name dir route_var free_var rounds crop} {
     puts "$name: scratch DEF [expr {[clock seconds] - $start}] s"
 
     set markers -1
+    set repeats 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set file [open $dir/nets.tcl w]
         puts $file [list set route_nets [dict keys $route]]
@@ -619,7 +624,14 @@ proc eco_route_rounds {name dir route_var free_var rounds crop} {
             }
         }
         puts "$name: round $round, $markers DRC markers, $freed held nets in them"
-        if {$markers == 0 || $round == $rounds} break
+        if {$markers == 0} break
+        if {$round == $rounds} {
+            if {$freed == 0 || $repeats == 2} break
+            incr repeats
+            incr rounds
+            puts "$name: last round left markers on held nets; they are freed and the last round runs again"
+            continue
+        }
         if {$freed == 0} {
             set round [expr {$rounds - 1}]
         }

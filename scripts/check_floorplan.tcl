@@ -45,15 +45,32 @@ set core_height [expr {[$core dy] / double($dbu)}]
 judge [expr {abs($core_width - 2 * $core_height) <= 0.06}] \
     "core is twice as wide as tall ([um [$core dx]] x [um [$core dy]] um)"
 
+# The outline target is a starting utilization of 45%, which the floorplan
+# stage sizes the core for. The bound of 50% on later stages is the project's
+# own guard for the routing of the logic; it is not a target. The spare cells
+# and their tie cells (names spare_*, specification, Spare cells) are a
+# reserve placed into free sites of the routed base, so the guard counts the
+# cells without them, and their share is reported beside it.
 set used 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER}} continue
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    } else {
+        set used [expr {$used + $area}]
+    }
 }
-set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $used / $core_area}]
+set total [expr {100.0 * ($used + $spare_area) / $core_area}]
 judge [expr {$utilization >= 40.0 && $utilization <= 50.0}] \
-    "core utilization [format %.1f $utilization]% is within 40 to 50%"
+    "core utilization without spares [format %.2f $utilization]% is within 40 to 50%\
+ (with $spare_count spare and tie cells [format %.2f $total]%)"
 
 # Pins by edge and layer
 proc pin_edge {box} {
