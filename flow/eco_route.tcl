@@ -530,7 +530,13 @@ proc eco_route_nets {name nets {rounds 6} {crop 1} {cells {}}} {
         }
         set none [dict create]
         lassign [eco_route_rounds $name $dir none again $rounds $crop] - - moved_again
-        set checked [dict keys $again]
+        # Nets with pins without access were routed again in full
+        foreach net_name [dict keys $none] {
+            dict set route $net_name 1
+            dict unset free $net_name
+            dict unset again $net_name
+        }
+        set checked [concat [dict keys $none] [dict keys $again]]
         foreach net_name $checked {
             if {![dict exists $route $net_name]} {
                 dict set free $net_name 1
@@ -592,10 +598,23 @@ proc eco_route_rounds {name dir route_var free_var rounds crop} {
         }
 
         # Pins without access
-        # The router stops on a pin without access point (DRT-1231). The
-        # nets of such pins are taken up in full in the next round.
+        # The router stops on a pin without access point (DRT-1231), and
+        # names either the pin's net or the pin. The nets of such pins are
+        # taken up in full in the next round. P24's revision stopped so in
+        # a check round on a scan enable pin that a held wire had closed.
         set stuck 0
-        foreach {match net_name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $log] {
+        set stuck_nets [lmap {match net_name} [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $log] {set net_name}]
+        foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "$name: round $round, pin $inst_name/$pin_name without access is not in the database"
+            }
+            lappend stuck_nets [[$iterm getNet] getName]
+        }
+        foreach net_name $stuck_nets {
             if {![dict exists $route $net_name]} {
                 dict set route $net_name 1
                 dict unset free $net_name
