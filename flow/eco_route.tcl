@@ -435,6 +435,16 @@ proc eco_wire_summary {net} {
 # therefore freed from the first round, and the check counts markers between
 # one of them and a held net. The base's stages name no cells: their
 # database (P22) was routed and signed off without this, with no short.
+#
+# A stage may name held nets that must keep their wires in the dict
+# ::eco_route_keep (the revision names the base's clock nets, which the
+# revision check compares with the base). Markers never free them, so a
+# marker against one stays until the last round fails, and a kept net over a
+# new cell or with a pin without access stops the stage.
+proc eco_route_kept {net_name} {
+    return [expr {[info exists ::eco_route_keep] && [dict exists $::eco_route_keep $net_name]}]
+}
+
 proc eco_route_nets {name nets {rounds 6} {crop 1} {cells {}}} {
     global build_dir
     set block [ord::get_db_block]
@@ -499,6 +509,9 @@ proc eco_route_nets {name nets {rounds 6} {crop 1} {cells {}}} {
     if {[llength $cells] > 0} {
         set crossing [eco_crossing_nets $cells $route]
         foreach net_name $crossing {
+            if {[eco_route_kept $net_name]} {
+                error "$name: held net $net_name, which must keep its wire, crosses a new or resized cell"
+            }
             dict set free $net_name 1
         }
         puts "$name: [llength $crossing] held nets with a wire over the [llength $cells] new or resized cells freed: $crossing"
@@ -517,6 +530,7 @@ proc eco_route_nets {name nets {rounds 6} {crop 1} {cells {}}} {
             foreach net_name [lindex $marker end] {
                 set net [$block findNet $net_name]
                 if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+                if {[eco_route_kept $net_name]} continue
                 if {![dict exists $route $net_name]} {
                     dict set free $net_name 1
                     dict set held $net_name 1
@@ -615,6 +629,9 @@ proc eco_route_rounds {name dir route_var free_var rounds crop} {
             lappend stuck_nets [[$iterm getNet] getName]
         }
         foreach net_name $stuck_nets {
+            if {[eco_route_kept $net_name]} {
+                error "$name: round $round, pin without access on $net_name, which must keep its wire"
+            }
             if {![dict exists $route $net_name]} {
                 dict set route $net_name 1
                 dict unset free $net_name
@@ -637,6 +654,7 @@ proc eco_route_rounds {name dir route_var free_var rounds crop} {
         foreach {match net_name} [regexp -all -inline {net:(\S+)} $drc_text] {
             set net [$block findNet $net_name]
             if {$net ne "NULL" && ([$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2)} continue
+            if {[eco_route_kept $net_name]} continue
             if {![dict exists $route $net_name] && ![dict exists $free $net_name]} {
                 dict set free $net_name 1
                 incr freed
