@@ -391,7 +391,7 @@ eco-timing: $(ECO_BUILD)/reports/base_timing.rpt $(ECO_BUILD)/reports/$(ECO_STAG
 # connections, each routed with every other wire held
 $(ECO_BUILD)/5_4_eco_route_nets.hash: $(ECO_BUILD)/$(ECO_STAGE).odb FORCE
 	$(call update_hash,$< $(ECO_BUILD)/$(ECO_STAGE)_nets.txt $(ECO_BUILD)/base_locations.txt $(COMMON) \
-		flow/eco_functional_route.tcl $(ECO_ROUTE) $(SDC))
+		flow/eco_functional_route.tcl flow/clock_paths.tcl $(ECO_ROUTE) $(SDC))
 
 $(ECO_BUILD)/5_4_eco_route_nets.odb: $(ECO_BUILD)/5_4_eco_route_nets.hash
 	$(OPENROAD) flow/eco_functional_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_4_eco_route_nets.log

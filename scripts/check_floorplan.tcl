@@ -400,25 +400,14 @@ proc scan_loads {net} {
     return $found
 }
 
-# Unused spare flops join no chain until a metal change uses them: their
-# clock, scan enable and scan input are tied low and their output is open
-proc tied_low {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    set driver [$net getFirstDriverInst]
-    return [expr {$driver ne "NULL" && [string match TIELO* [[$driver getMaster] getName]]}]
-}
+source scripts/spare_flops.tcl
 
 set flops {}
 set tied 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm QN] getNet]
-    if {[tied_low $inst CLK] && [tied_low $inst SE] && [tied_low $inst SI]
-            && ($output eq "NULL" || [$output getITermCount] + [$output getBTermCount] == 1)} {
+    if {[unused_spare_flop $inst]} {
         incr spare_flops
         continue
     }

@@ -341,48 +341,7 @@ foreach flop $new_flops {
 # wire. Only the leaves that gain new flops may be routed again.
 set clock_ports {clk axi_clk}
 
-proc clock_path_nets {block ports} {
-    set found {}
-    set pending {}
-    foreach port $ports {
-        set bterm [$block findBTerm $port]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            fail "no clock port $port in the base"
-            continue
-        }
-        lappend pending [$bterm getNet]
-    }
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lreplace $pending end end]
-        if {[dict exists $found [$net getName]]} continue
-        dict set found [$net getName] $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isSequential]} {
-                set through [expr {[string match ICG* [$master getName]]
-                                   && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
-            } else {
-                set inputs 0
-                foreach mterm [$master getMTerms] {
-                    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-                        incr inputs
-                    }
-                }
-                set through [expr {[$master getType] eq "CORE" && $inputs == 1}]
-            }
-            if {!$through} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
+source flow/clock_paths.tcl
 
 # Every routed shape as layer and box, or via and its origin
 set path_iterator [odb::dbWirePathItr]
@@ -423,7 +382,10 @@ foreach flop $new_flops {
     }
 }
 
-set clock_nets [clock_path_nets $base $clock_ports]
+if {[catch {clock_path_nets $base $clock_ports} clock_nets]} {
+    fail "$clock_nets in the base"
+    set clock_nets [dict create]
+}
 set compared 0
 set routed(base) 0
 set routed(revision) 0
@@ -556,13 +518,20 @@ proc trace_chains {block role} {
     return $lengths
 }
 
+source scripts/spare_flops.tcl
+
 foreach role {base revision} {
     set chain_of($role) {}
     set chain_faults($role) {}
     set lengths($role) [trace_chains $block($role) $role]
     set scan_flops($role) 0
+    set spare_flops($role) 0
     foreach inst [$block($role) getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {
+            if {[unused_spare_flop $inst]} {
+                incr spare_flops($role)
+                continue
+            }
             incr scan_flops($role)
             if {![dict exists $chain_of($role) [$inst getName]]} {
                 lappend chain_faults($role) "scan flop [$inst getName] is on no chain"
@@ -580,6 +549,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 puts [format "%-8s %8d %8d" "on chains" [dict size $chain_of(base)] [dict size $chain_of(revision)]]
 puts [format "%-8s %8d %8d" "scan flops" $scan_flops(base) $scan_flops(revision)]
+puts [format "%-8s %8d %8d" "spares" $spare_flops(base) $spare_flops(revision)]
 
 foreach role {base revision} {
     foreach fault [lrange $chain_faults($role) 0 9] {
