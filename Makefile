@@ -397,7 +397,7 @@ $(ECO_BUILD)/5_4_eco_route_nets.odb: $(ECO_BUILD)/5_4_eco_route_nets.hash
 	$(OPENROAD) flow/eco_functional_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_4_eco_route_nets.log
 
 $(ECO_BUILD)/5_4_eco_route.hash: $(ECO_BUILD)/5_4_eco_route_nets.odb FORCE
-	$(call update_hash,$< $(ECO_BUILD)/5_4_eco_route_nets.spef $(COMMON) flow/eco_functional_hold.tcl $(ECO_ROUTE) \
+	$(call update_hash,$< $(ECO_BUILD)/5_4_eco_route_nets.spef $(COMMON) flow/eco_functional_hold.tcl flow/clock_paths.tcl $(ECO_ROUTE) \
 		flow/net_names.tcl $(SDC))
 
 $(ECO_BUILD)/5_4_eco_route.odb: $(ECO_BUILD)/5_4_eco_route.hash

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/eco_route.tcl
+source flow/clock_paths.tcl
 set ::clock_tree_built 1
 
 # Threads
@@ -82,6 +83,13 @@ set route_summary "no route"
 if {$new_cells > 0} {
     set start [clock seconds]
     eco_place
+    # Clock-path nets keep their wires, and changed cells leave them
+    set changed_nets [dict create]
+    foreach net_name [eco_changed_nets] {
+        dict set changed_nets $net_name 1
+    }
+    keep_clock_paths $stage $changed_nets
+    move_off_kept_wires $stage $changed
     lappend times place [expr {[clock seconds] - $start}]
     set moved [eco_moved_cells $stage $changed]
     set nets [eco_changed_nets]

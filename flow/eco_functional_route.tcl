@@ -61,12 +61,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock-path nets of the base keep their wires
-# The clock tree is frozen, and the revision check compares the wire of every
-# net from a clock port through buffers, inverters, delay cells and clock
-# gates to the clock pins with the base. The router may therefore free none of
-# them (::eco_route_keep). Only nets that the edit changed, such as the leaf
-# that gains the new flops, are routed again.
+# Clock-path nets of the base keep their wires, and new cells leave them
+# (flow/clock_paths.tcl). The leaf that gains the new flops and every other
+# net of the edit are routed again.
 set changed [dict create]
 foreach net $nets {
     dict set changed [$net getName] 1
@@ -78,89 +75,8 @@ foreach inst $new_cells {
         }
     }
 }
-set ::eco_route_keep [dict create]
-foreach net_name [dict keys [clock_path_nets $block {clk axi_clk}]] {
-    if {![dict exists $changed $net_name]} {
-        dict set ::eco_route_keep $net_name 1
-    }
-}
-puts "$stage: [dict size $::eco_route_keep] clock-path nets of the base keep their wires"
-
-# New cells under clock wires
-# A new cell whose pins or obstructions lie under a kept wire on the same
-# layer would short it, or make the router free it. Such a cell is moved to
-# the nearest free place, within 10 um and five rows, that no kept wire
-# crosses. New cells are not base instances, so the move counts against no
-# limit. P24's revision put new cells under the wires of four gated clock
-# nets of the verify buffer, which the router then moved.
-set others [dict create]
-foreach net [$block getNets] {
-    if {![dict exists $::eco_route_keep [$net getName]]} {
-        dict set others [$net getName] 1
-    }
-}
-proc crosses_kept {inst} {
-    global others
-    return [llength [eco_crossing_nets [list $inst] $others]]
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set relocated 0
-foreach inst $new_cells {
-    if {![crosses_kept $inst]} continue
-    set master [$inst getMaster]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    lassign [$inst getLocation] x0 y0
-    set reach [expr {10 * [$block getDefUnits]}]
-    # Neighbours and rows near the cell
-    set boxes {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst} continue
-        set box [$other getBBox]
-        if {[$box xMax] < $x0 - $reach - $width || [$box xMin] > $x0 + $reach + 2 * $width
-            || [$box yMax] < $y0 - 6 * $row_height || [$box yMin] > $y0 + 7 * $row_height} continue
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set candidates {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set y [$box yMin]
-        if {abs($y - $y0) > 5 * $row_height} continue
-        set origin [$box xMin]
-        set first [expr {max($origin, $x0 - $reach)}]
-        set first [expr {$origin + (($first - $origin + $site_width - 1) / $site_width) * $site_width}]
-        for {set x $first} {$x + $width <= min([$box xMax], $x0 + $reach + $width)} {incr x $site_width} {
-            lappend candidates [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y [$row getOrient]]
-        }
-    }
-    set placed 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        lassign $candidate distance x y orient
-        set free 1
-        foreach box $boxes {
-            lassign $box bx1 by1 bx2 by2
-            if {$x < $bx2 && $bx1 < $x + $width && $y < $by2 && $by1 < $y + $height} {
-                set free 0
-                break
-            }
-        }
-        if {!$free} continue
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        if {![crosses_kept $inst]} {
-            set placed 1
-            break
-        }
-    }
-    if {!$placed} {
-        error "$stage: no free place without clock wires near [$inst getName]"
-    }
-    puts "$stage: [$inst getName] moved off clock wires by [format %.3f [expr {double($distance) / [$block getDefUnits]}]] um"
-    incr relocated
-}
-puts "$stage: $relocated new cells moved off clock wires"
-check_placement -verbose
+keep_clock_paths $stage $changed
+move_off_kept_wires $stage $new_cells
 
 # Incremental global route
 # The edits were made in an earlier session, so the incremental router never
