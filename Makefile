@@ -391,13 +391,13 @@ eco-timing: $(ECO_BUILD)/reports/base_timing.rpt $(ECO_BUILD)/reports/$(ECO_STAG
 # connections, each routed with every other wire held
 $(ECO_BUILD)/5_4_eco_route_nets.hash: $(ECO_BUILD)/$(ECO_STAGE).odb FORCE
 	$(call update_hash,$< $(ECO_BUILD)/$(ECO_STAGE)_nets.txt $(ECO_BUILD)/base_locations.txt $(COMMON) \
-		flow/eco_functional_route.tcl flow/clock_paths.tcl $(ECO_ROUTE) $(SDC))
+		flow/eco_functional_route.tcl flow/clock_paths.tcl flow/eco_keep.tcl $(ECO_ROUTE) $(SDC))
 
 $(ECO_BUILD)/5_4_eco_route_nets.odb: $(ECO_BUILD)/5_4_eco_route_nets.hash
 	$(OPENROAD) flow/eco_functional_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/5_4_eco_route_nets.log
 
 $(ECO_BUILD)/5_4_eco_route.hash: $(ECO_BUILD)/5_4_eco_route_nets.odb FORCE
-	$(call update_hash,$< $(ECO_BUILD)/5_4_eco_route_nets.spef $(COMMON) flow/eco_functional_hold.tcl flow/clock_paths.tcl $(ECO_ROUTE) \
+	$(call update_hash,$< $(ECO_BUILD)/5_4_eco_route_nets.spef $(COMMON) flow/eco_functional_hold.tcl flow/clock_paths.tcl flow/eco_keep.tcl $(ECO_ROUTE) \
 		flow/net_names.tcl $(SDC))
 
 $(ECO_BUILD)/5_4_eco_route.odb: $(ECO_BUILD)/5_4_eco_route.hash

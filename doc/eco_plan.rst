@@ -443,10 +443,18 @@ The revision's sign-off configuration includes the base's limits and reads
 database and keeps the ports, the pin shapes and their order, the outline and
 the clock tree, with the four new flops as the only new clock sinks. The
 command's frozen check has no item for the macros alone, and the grid's layers
-carry signal wires that the ECO routes, so macro places and the grid are held
-by the macro, grid and IR checks and the move limit by a goal on the moved
-instances. Equivalence is proved between the patched RTL and the edited
-netlist.
+carry signal wires that the ECO routes. The macro, grid and IR checks judge
+the grid but not its sameness, so ``scripts/check_revision.tcl`` (``make
+eco-check``) compares every macro's place and orientation, every supply net's
+special wiring and the wire of every clock-path net with the base, and the
+move limit is also a goal on the moved instances. Equivalence is proved
+between the patched RTL and the edited netlist.
+
+Both routed stages of the revision keep the wire of every clock-path net of
+the base (``flow/clock_paths.tcl``): the router frees none of them, and a new
+or resized cell that lies under one of their wires on a layer that it uses is
+first moved to the nearest free place that no such wire crosses. Only the leaf
+that gains the new flops is routed again.
 
 When the changes land, these sections are brought up to date: in Ventnor-AGU
 specification, the predicted set, the worked example, Stage R outcomes (a row

@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/eco_route.tcl
 source flow/clock_paths.tcl
+source flow/eco_keep.tcl
 set ::clock_tree_built 1
 
 # Threads
