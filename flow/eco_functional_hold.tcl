@@ -96,6 +96,9 @@ if {$new_cells > 0} {
     set nets [eco_changed_nets]
     set start [clock seconds]
     lassign [eco_route_nets $stage $nets 6 1 $changed] routed freed moved_wires rounds markers
+    if {[llength $::eco_keep_obstructions] > 0} {
+        error "$stage: obstructions of the kept-wire markers left in the database"
+    }
     lappend times route [expr {[clock seconds] - $start}]
     set route_summary "$routed routed, $freed held nets freed ($moved_wires of them changed), $rounds router rounds, $markers router markers"
 } else {

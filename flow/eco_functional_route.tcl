@@ -161,6 +161,9 @@ puts "$stage: [llength $single] nets with one pin left out ($single), [dict size
 
 set start [clock seconds]
 lassign [eco_route_nets $stage $nets 6 1 $new_cells] routed freed moved_wires rounds markers
+if {[llength $::eco_keep_obstructions] > 0} {
+    error "$stage: obstructions of the kept-wire markers left in the database"
+}
 set route_time [expr {[clock seconds] - $start}]
 
 # Antennas

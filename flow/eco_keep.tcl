@@ -105,15 +105,26 @@ proc move_off_kept_wires {stage cells} {
 # check marker is freed so that the scratch router sees all of its rules. A
 # kept net is never freed, so on P24's revision three corner-spacing markers on
 # M4 between a routed net and a clock net stayed through the rounds after
-# checks 1 and 2. For such a marker the routed net loses its wire here, and
-# the next round routes it again from its guides, against the kept wire as it
-# is. A marker between two kept nets is left, and the stage stops on it.
+# checks 1 and 2. Routed again from its guides alone, a routed net took the
+# same path and two of the three markers came back. For such a marker the
+# routed net therefore loses its wire, and the next round routes it with an
+# obstruction on the marker's layer over the marker, one pitch wider on each
+# side, which it must route around. The obstructions are removed before the
+# next check, so that no check and no saved database sees them. A marker
+# between two kept nets is left, and the stage stops on it.
+set ::eco_keep_obstructions {}
 rename eco_route_check eco_route_check_wires
 proc eco_route_check {name dir nets check {cells {}}} {
+    foreach obstruction $::eco_keep_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set ::eco_keep_obstructions {}
     set markers [eco_route_check_wires $name $dir $nets $check $cells]
     set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
     set cleared [dict create]
     foreach marker $markers {
+        lassign $marker type layer_name x1 y1 x2 y2
         set marker_nets [lindex $marker end]
         set against_kept 0
         foreach net_name $marker_nets {
@@ -122,18 +133,27 @@ proc eco_route_check {name dir nets check {cells {}}} {
             }
         }
         if {!$against_kept} continue
+        set routed 0
         foreach net_name $marker_nets {
-            if {[eco_route_kept $net_name] || [dict exists $cleared $net_name]} continue
+            if {[eco_route_kept $net_name]} continue
             set net [$block findNet $net_name]
             if {$net eq "NULL" || [$net isSpecial] || [llength [$net getGuides]] == 0} continue
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
             dict set cleared $net_name 1
+            set routed 1
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$routed && $layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+            set pitch [$layer getPitch]
+            lappend ::eco_keep_obstructions [odb::dbObstruction_create $block $layer \
+                [expr {$x1 - $pitch}] [expr {$y1 - $pitch}] [expr {$x2 + $pitch}] [expr {$y2 + $pitch}]]
         }
     }
     if {[dict size $cleared] > 0} {
-        puts "$name: check $check, [dict size $cleared] nets in markers against kept wires routed again from their guides: [dict keys $cleared]"
+        puts "$name: check $check, [dict size $cleared] nets in markers against kept wires routed again around\
+ [llength $::eco_keep_obstructions] obstructions: [dict keys $cleared]"
     }
     return $markers
 }
