@@ -643,7 +643,8 @@ own records. The findings and their fixes in release 1.1 follow.
      - ``scripts/check_revision.tcl`` compares every macro's place and
        orientation and every supply net's special wiring with the base.
      - ``tests/revision/run.sh`` (``macro_moved``, ``strap_cut``)
-     - tests/revision/run.sh on a routed base stage; not yet on a revision
+     - the nine cases pass on P24's final base, with spares; not yet run on
+       a routed revision
    * - F2
      - medium
      - The revision's nets stage picked the cells to shift by the pattern
@@ -654,8 +655,15 @@ own records. The findings and their fixes in release 1.1 follow.
        cells from the base's instance list and never shifts a cell on a
        clock net. The revision check compares the wiring of every clock-path
        net with the base and allows a change only on the leaf of a new flop.
+       Both routed stages of the revision keep every other clock-path wire:
+       the router frees none, new or resized cells under one are moved off
+       it first, and a routed net that breaks a rule against one is routed
+       again around the spot.
      - ``tests/revision/run.sh`` (``clock_wire``), ``make eco-check``
-     - tests/revision/run.sh; the P24 revision stopped before its route
+     - cases pass on P24's final base. P24's revision on the 1.1 flow first
+       rerouted four gated clock nets that crossed new flops, which led to
+       the kept wires; its route with them is not finished
+       (runs/p24_spares.rst)
    * - F3
      - low
      - ``tests/rtl_equiv`` was written while the sign-off's ``rtl`` check

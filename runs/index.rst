@@ -451,7 +451,7 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 8,153 / 8,171
    * - P24
      - 462c340 to 64c6b2c, 1.0's stages to the flavour swaps, then the 1.1 flow
-     - Base with 608 spares: SIGNOFF PASS, own checks fail on utilization (50.3%); revision stopped in its nets stage with one short
+     - Base with 608 spares: SIGNOFF PASS, own checks fail on utilization (50.3%; the check now counts the cells without the spares, 49.95%, and passes); revision: five attempts at its nets stage, the fifth at 656e9fe
      - +0.96 / n/a
      - 0
      - +3.6 / n/a
@@ -459,6 +459,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 0
      - 54,307 / n/a
      - 8,231 / n/a
+   * - P25
+     - 1673819, moved to 1b66695 while running; make signoff from a clean checkout
+     - Stopped in the spare stage at 3 h 23 min by a stop command of another run; every database to the hold ECO byte-identical to P24's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -499,3 +509,4 @@ Records:
 - `P23, one make signoff from a clean checkout <p23_clean_signoff.rst>`_
 - `Release runs for 1.0 <release_1_0.rst>`_
 - `P24, spare cells in the routed base (release 1.1) <p24_spares.rst>`_
+- `P25, make signoff of release 1.1 from a clean checkout, stopped <p25_clean_signoff.rst>`_

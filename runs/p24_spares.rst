@@ -148,5 +148,73 @@ revision has no route, views or sign-off on the 1.1 flow yet, so its spare
 check, the revision check of F1 and F2 on a real revision and its sign-off
 are open.
 
-Not run: ``make signoff`` from a clean checkout, the ``--release`` runs and the
-tag ``v1.1``.
+ECO revision on the 1.1 flow, second to fifth attempt
+====================================================
+
+Each attempt reran ``make signoff-eco SIGNOFF_ARGS=--record`` in P24's folder
+from the nets stage, with the netlist edit of the first attempt, whose inputs
+did not change. Each fix was committed before the next attempt, and the
+clone's flow files were those of the commit named.
+
+Second attempt (flow of 1673819, from about 20:21, at nice 5 beside P25 from
+20:31). The last router round may now run again with the nets of its markers
+freed. Round 6 (33 minutes under load) left the same single short and freed
+``_04182_``; round 7 ended with 0 markers. 507 wires were copied, 102 held
+nets were free beside the ECO and 76 of their wires changed. Check 1 found 36
+markers between routed and held nets and freed 19 nets, and the round after it
+stopped::
+
+    [ERROR DRT-1231] Pin replay_queue.next_entry\[54\]$_SDFFE_PN0P_/SE does not have access point
+
+This form names the pin, not the net, and the stage's parser knew only the
+other, so it stopped instead of routing the pin's net again. Fixed in 86f8ce9:
+the net of the named pin (``net693``, a scan enable buffer net) is taken up
+in full. A test against that log and the revision's database found it, and a
+made-up pin name fails.
+
+The same attempt showed a fault of the F2 kind in the new flow: of the 20
+held nets freed because they crossed new cells, five were clock-path nets of
+the verify buffer's gated clocks and a delay net, and four of them had other
+wires after round 7 than in the base's final DEF (for example
+``clknet_3_3_0_verify_buffer.fifo[15].register.gate.gated_clk``: an M2 and M3
+detour replaced by an M4 jog). The revision check would have failed on them.
+Fixed in e19a842, 8b1c031 and 24a98da: both routed stages of the revision name
+every clock-path net of the base that the edit does not change (1,618) as
+kept, the router frees none of them, and new or resized cells under a kept
+wire on a layer that they use are moved first to the nearest free place that
+no kept wire crosses. On P24 that moves two new flops,
+``arbiter.loss_count[0]`` and ``[1]``, by 3.6 um; they stay on their leaf.
+The same trace now serves the revision check (``flow/clock_paths.tcl``), which
+also leaves unused spare flops out of its chains; its nine cases pass on P24's
+final base (``REVISION CASES PASS``), where they had only run on a routed base
+stage before.
+
+Third attempt (nets stage with the flow of 8b1c031, from 22:28). The two
+flops moved, no clock net was freed (18 held nets over new cells), round 6
+ended with 0 markers, and check 1 found 27 markers between routed and held
+nets. Three of them were corner spacing on M4 between a routed net and a kept
+clock net (``_26250_``, ``_04055_``, ``_12170_``), which a kept net cannot
+clear: the scratch router does not apply that rule against a held wire, so
+the rounds after checks 1 and 2 left all three. It was stopped at 23:53,
+before check 3.
+
+Fourth attempt (flow of 1b66695, from 23:53, at nice 19 until 00:02, then 0).
+For a marker against a kept wire the routed net lost its wire and the next
+round routed it again from its guides. The same rounds as before led to the
+same 27 markers at check 1; ``_26250_``, ``_04055_`` and ``_12170_`` were
+routed again, 6 wires changed, and check 2 found 2 markers, both corner
+spacing at the same places as before (``_26250_`` against
+``clknet_3_0_0_replay_queue.store[12].register.gate.gated_clk`` at (89.65,
+67.22) um, ``_04055_`` against ``clknet_3_2_0_load[0].port.b_clk`` at
+(93.41, 92.62) um): from the same guides the router took the same path. It
+was stopped at 00:55 in the round before check 3.
+
+Fifth attempt (flow of 656e9fe, from 00:55, alone on the machine): the routed
+net of such a marker is routed again around an obstruction on the marker's
+layer over the marker, one pitch wider on each side, which is removed before
+the next check. A test on the revision's database with a made-up marker
+created one M4 obstruction of 0.105 x 0.120 um and removed it at the next
+check. See below for its outcome.
+
+Not run: ``make signoff`` from a clean checkout (P25 stopped,
+runs/p25_clean_signoff.rst), the ``--release`` runs and the tag ``v1.1``.

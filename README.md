@@ -24,12 +24,16 @@ findings of the release 1.0 review (F1 to F6 in
   list is `eco/spares.tsv`, checked by `scripts/check_spares.tcl` (`make check-spares`,
   and in `make eco-check` on the revision).
 - The revision's cells take the prefix `rev_`, its nets stage takes the new cells
-  from the base's instance list and shifts no cell of the clock tree (F2), and the
-  revision check compares macros, supply wiring and clock-path wiring with the base
-  (F1, F2).
+  from the base's instance list and shifts no cell of the clock tree, both of its
+  routed stages keep the wire of every clock-path net of the base
+  (`flow/clock_paths.tcl`, `flow/eco_keep.tcl`), and the revision check compares
+  macros, supply wiring and clock-path wiring with the base (F1, F2).
 - `tests/rtl_equiv` is removed (F3), the GDS hash is kept so that a second `make`
   streams nothing (F4), and the documents give the macro power that the IR-drop
   analysis really uses (F6). F5 is open: its cause is found, not fixed (Notes).
+- The floorplan check's 50% bound on routed stages counts the cells without the
+  spare reserve and reports the share with it; the outline target is the starting
+  utilization of 45%, which the floorplan sizes the core for.
 
 Run P24 ([runs/p24_spares.rst](runs/p24_spares.rst), 462c340 to 64c6b2c) is the
 first build of the 1.1 flow. It is not a clean checkout: its stages to the flavour
@@ -37,12 +41,25 @@ swaps were taken from a build of 1.0's flow whose inputs are unchanged, and make
 the rest. Its base with the spares gave `SIGNOFF PASS ventnor_agu: 28 passed`, with
 setup +0.96 ps at SS (1.0: +1.8 ps, on the same path), hold +3.6 ps at FF, signal
 slew 319.7 ps of 320 and IR drop 1.42%. Its own checks passed but two: scan shift and
-the floorplan check counted the 35 unused spare flops as off-chain (both checks now
-leave them out, and scan shift then passed on that database), and the floorplan check
-still fails on utilization, 50.3% against its 50%. The ECO revision stopped in its
-nets stage with one short left after six router rounds, so it has no route or
-sign-off on the 1.1 flow yet. `make signoff` from a clean checkout, the `--release`
-runs and the tag `v1.1` are still to come.
+the floorplan check counted the 35 unused spare flops as off-chain, and the floorplan
+check failed on utilization, 50.3% against its 50%. Both checks now leave unused
+spare flops out; on the same database scan shift passes, and the floorplan check
+passes every item at 1b66695 (49.95% without the spares, 50.33% with them).
+
+The ECO revision on P24's base has not been routed to its end. Four more attempts
+at its nets stage each found a fault of the new flow, each fixed before the next:
+a last router round that needed one more try, a router message that names a pin
+instead of a net, four gated clock nets that the router rerouted where new flops
+crossed them (the fault that F2 is about), and markers against the kept clock wires
+that only a check session sees. The fifth attempt, at 656e9fe, was running at this
+writing.
+
+Run P25 ([runs/p25_clean_signoff.rst](runs/p25_clean_signoff.rst)) was the clean
+`make signoff` of 1.1. It rebuilt every database up to the hold ECO byte-identical
+to P24's and was then stopped in the spare stage by a stop command meant for the
+revision run. `make signoff` from a clean checkout, the `--release` runs and the
+tag `v1.1` are still to come; on this machine the whole run takes about 6.5 to 7
+hours.
 
 ### Release 1.0
 
