@@ -643,8 +643,9 @@ own records. The findings and their fixes in release 1.1 follow.
      - ``scripts/check_revision.tcl`` compares every macro's place and
        orientation and every supply net's special wiring with the base.
      - ``tests/revision/run.sh`` (``macro_moved``, ``strap_cut``)
-     - the nine cases pass on P24's final base, with spares; not yet run on
-       a routed revision
+     - the nine cases pass on P24's final base, with spares. On P24's
+       revision after its nets stage (656e9fe): macros and supply wiring
+       unchanged, REVISION PASS; not yet on its final database
    * - F2
      - medium
      - The revision's nets stage picked the cells to shift by the pattern
@@ -662,8 +663,9 @@ own records. The findings and their fixes in release 1.1 follow.
      - ``tests/revision/run.sh`` (``clock_wire``), ``make eco-check``
      - cases pass on P24's final base. P24's revision on the 1.1 flow first
        rerouted four gated clock nets that crossed new flops, which led to
-       the kept wires; its route with them is not finished
-       (runs/p24_spares.rst)
+       the kept wires. With them (656e9fe) its nets stage rerouted none of
+       1,618 clock-path nets (runs/p24_spares.rst); not yet on its final
+       database
    * - F3
      - low
      - ``tests/rtl_equiv`` was written while the sign-off's ``rtl`` check

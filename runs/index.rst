@@ -451,7 +451,7 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 8,153 / 8,171
    * - P24
      - 462c340 to 64c6b2c, 1.0's stages to the flavour swaps, then the 1.1 flow
-     - Base with 608 spares: SIGNOFF PASS, own checks fail on utilization (50.3%; the check now counts the cells without the spares, 49.95%, and passes); revision: five attempts at its nets stage, the fifth at 656e9fe
+     - Base with 608 spares: SIGNOFF PASS, own checks fail on utilization (50.3%; the check now counts the cells without the spares, 49.95%, and passes); revision: five attempts at its nets stage; the fifth (656e9fe) routed it with 0 markers and passed the revision check there (0 moved, 0 clock-path nets rerouted)
      - +0.96 / n/a
      - 0
      - +3.6 / n/a

@@ -214,7 +214,25 @@ net of such a marker is routed again around an obstruction on the marker's
 layer over the marker, one pitch wider on each side, which is removed before
 the next check. A test on the revision's database with a made-up marker
 created one M4 obstruction of 0.105 x 0.120 um and removed it at the next
-check. See below for its outcome.
+check.
+
+The fifth attempt's nets stage ended at 01:55 with 0 router markers: the same
+rounds to check 1 (27 markers), the three routed nets routed again around 3
+obstructions and 15 held nets freed, then 6 wires changed and check 2 found
+0 markers. In all 405 nets routed, 119 held nets freed (87 of their wires
+changed), 0 cells moved, 56 minutes of routing.
+
+``scripts/check_revision.tcl`` on that stage's database against P24's final
+base (runs/excerpts/p24_revision_nets_check.txt): ``REVISION PASS``. 0 base
+instances moved, 188 added and 24 removed, the 8 macros and all 56,065 supply
+shapes as in the base, 1,618 clock-path nets compared and 0 rerouted (the
+leaf of the new flops left out), the four new flops on
+``clknet_leaf_2_clk_regs`` and on chain 6 (593 flops; chains 589 to 593,
+0.67% apart), and the 35 unused spare flops left out of the chains. This is
+the first run of the F1 and F2 comparisons on a routed revision. The stage is
+not the revision's final database: the repair stage, flavour swaps, finish,
+views, sign-off and ``make eco-check`` on ``6_final.odb`` were still running
+when this record was written, and their results are not in it.
 
 Not run: ``make signoff`` from a clean checkout (P25 stopped,
 runs/p25_clean_signoff.rst), the ``--release`` runs and the tag ``v1.1``.

@@ -51,8 +51,12 @@ at its nets stage each found a fault of the new flow, each fixed before the next
 a last router round that needed one more try, a router message that names a pin
 instead of a net, four gated clock nets that the router rerouted where new flops
 crossed them (the fault that F2 is about), and markers against the kept clock wires
-that only a check session sees. The fifth attempt, at 656e9fe, was running at this
-writing.
+that only a check session sees. The fifth attempt, at 656e9fe, routed the nets stage
+with 0 router markers, and the revision check on that stage passed: 0 base
+instances moved, macros and supply wiring as in the base, none of 1,618 clock-path
+nets rerouted, the four new flops on an existing leaf and chain. Its repair stage,
+finish, views and sign-off had not ended when this was written, so the revision
+still has no sign-off on the 1.1 flow.
 
 Run P25 ([runs/p25_clean_signoff.rst](runs/p25_clean_signoff.rst)) was the clean
 `make signoff` of 1.1. It rebuilt every database up to the hold ECO byte-identical
