@@ -644,8 +644,8 @@ own records. The findings and their fixes in release 1.1 follow.
        orientation and every supply net's special wiring with the base.
      - ``tests/revision/run.sh`` (``macro_moved``, ``strap_cut``)
      - the nine cases pass on P24's final base, with spares. On P24's
-       revision after its nets stage (656e9fe): macros and supply wiring
-       unchanged, REVISION PASS; not yet on its final database
+       revision (656e9fe), on its nets stage and on its final database:
+       macros and supply wiring unchanged, REVISION PASS
    * - F2
      - medium
      - The revision's nets stage picked the cells to shift by the pattern
@@ -664,8 +664,8 @@ own records. The findings and their fixes in release 1.1 follow.
      - cases pass on P24's final base. P24's revision on the 1.1 flow first
        rerouted four gated clock nets that crossed new flops, which led to
        the kept wires. With them (656e9fe) its nets stage rerouted none of
-       1,618 clock-path nets (runs/p24_spares.rst); not yet on its final
-       database
+       1,618 clock-path nets (runs/p24_spares.rst), and its final database
+       none either, with 1 base cell moved by 0.054 um
    * - F3
      - low
      - ``tests/rtl_equiv`` was written while the sign-off's ``rtl`` check

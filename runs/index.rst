@@ -451,14 +451,14 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 8,153 / 8,171
    * - P24
      - 462c340 to 64c6b2c, 1.0's stages to the flavour swaps, then the 1.1 flow
-     - Base with 608 spares: SIGNOFF PASS, own checks fail on utilization (50.3%; the check now counts the cells without the spares, 49.95%, and passes); revision: five attempts at its nets stage; the fifth (656e9fe) routed it with 0 markers and passed the revision check there (0 moved, 0 clock-path nets rerouted)
-     - +0.96 / n/a
+     - Base with 608 spares: SIGNOFF PASS, own checks fail on utilization (50.3%; the check now counts the cells without the spares, 49.95%, and passes); revision: five attempts at its nets stage; the fifth (656e9fe) routed it with 0 markers and ran to its end: REVISION PASS (1 moved, 0 clock-path nets rerouted), SIGNOFF PASS ventnor_agu_eco (29 passed, setup +0.95 ps, hold +4.1 ps at sign-off), TARGETS PASS
+     - +0.96 / +1.4
      - 0
-     - +3.6 / n/a
+     - +3.6 / +4.1
      - n/a
      - 0
-     - 54,307 / n/a
-     - 8,231 / n/a
+     - 54,307 / 54,480
+     - 8,231 / 8,250
    * - P25
      - 1673819, moved to 1b66695 while running; make signoff from a clean checkout
      - Stopped in the spare stage at 3 h 23 min by a stop command of another run; every database to the hold ECO byte-identical to P24's

@@ -229,10 +229,40 @@ shapes as in the base, 1,618 clock-path nets compared and 0 rerouted (the
 leaf of the new flops left out), the four new flops on
 ``clknet_leaf_2_clk_regs`` and on chain 6 (593 flops; chains 589 to 593,
 0.67% apart), and the 35 unused spare flops left out of the chains. This is
-the first run of the F1 and F2 comparisons on a routed revision. The stage is
-not the revision's final database: the repair stage, flavour swaps, finish,
-views, sign-off and ``make eco-check`` on ``6_final.odb`` were still running
-when this record was written, and their results are not in it.
+the first run of the F1 and F2 comparisons on a routed revision.
 
-Not run: ``make signoff`` from a clean checkout (P25 stopped,
+The rest of the fifth attempt ran alone on the machine and ended at 02:47,
+1 h 52 min after its start, with exit 0 (``make signoff-eco SIGNOFF_ARGS=--record``):
+
+- Repair stage ``5_4_eco_route`` (01:54 to 02:07): check 1 found 12 markers
+  between routed and held nets, two of them against kept clock wires
+  (``replay_queue.store[11].register.enable`` and ``store[7]``, the second
+  against ``delaynet_4_clk``); those two nets were routed again around 5
+  obstructions and 4 held nets were freed. Check 2 found 4 markers of one
+  net against ``replay_queue.store[11].register.enable``, which was freed,
+  and check 3 found none.
+- Flavour swaps: none. Finish, GDS and the four views, one corner a session,
+  by 02:15.
+- ``make eco-check`` on ``6_final.odb`` (runs/excerpts/p24_revision_final_check.txt):
+  ``REVISION PASS``. 1 base instance
+  moved (``_81694_``, 0.054 um, limit 300), 189 added, 24 removed, 22 of
+  another master in place; the 8 macros and the 28,036 VDD and 28,029 VSS
+  special shapes unchanged; 1,618 clock-path nets compared and 0 rerouted;
+  the four new flops on ``clknet_leaf_2_clk_regs`` (30 flops in the base)
+  and on chain 6 (593, chains 589 to 593, 0.67% apart). ``SPARES PASS`` on
+  the revision (608 spares, 93 tie cells), scan shift through all 16 chains
+  passes with the 35 unused spare flops left out.
+- ``SIGNOFF PASS ventnor_agu_eco: 29 passed``: setup +0.95 ps at SS on
+  ``iss_ld0_base_src[0]`` into ``load[0].port.adder.base[12]`` (1.0's
+  revision: +0.5 ps on the same path in P23, +1.3 ps in P22's ECO B), hold
+  +17.6, +9.8 and +4.1 ps at SS, TT and FF, signal slew 319.9 ps of 320 at
+  SS, IR drop 1.42% on VDD, 54,480 cells, 69.5 mW at TT. ``TARGETS PASS``
+  (3,414 SLVT cells of 54,480, 6.3%; no signal wire above M7; no M7 wire on
+  a reserved track).
+
+So both revisions of the 1.1 flow pass on P24. P24 is still not the release
+build: its base stages came from several commits, and the revision's flow was
+moved forward between attempts.
+
+Not run in P24: ``make signoff`` from a clean checkout (P25 stopped,
 runs/p25_clean_signoff.rst), the ``--release`` runs and the tag ``v1.1``.

@@ -46,17 +46,18 @@ check failed on utilization, 50.3% against its 50%. Both checks now leave unused
 spare flops out; on the same database scan shift passes, and the floorplan check
 passes every item at 1b66695 (49.95% without the spares, 50.33% with them).
 
-The ECO revision on P24's base has not been routed to its end. Four more attempts
-at its nets stage each found a fault of the new flow, each fixed before the next:
-a last router round that needed one more try, a router message that names a pin
-instead of a net, four gated clock nets that the router rerouted where new flops
-crossed them (the fault that F2 is about), and markers against the kept clock wires
-that only a check session sees. The fifth attempt, at 656e9fe, routed the nets stage
-with 0 router markers, and the revision check on that stage passed: 0 base
-instances moved, macros and supply wiring as in the base, none of 1,618 clock-path
-nets rerouted, the four new flops on an existing leaf and chain. Its repair stage,
-finish, views and sign-off had not ended when this was written, so the revision
-still has no sign-off on the 1.1 flow.
+The ECO revision on P24's base took five attempts at its nets stage; each of the
+first four found a fault of the new flow, fixed before the next: a last router round
+that needed one more try, a router message that names a pin instead of a net, four
+gated clock nets that the router rerouted where new flops crossed them (the fault
+that F2 is about), and markers against the kept clock wires that only a check session
+sees. The fifth, at 656e9fe, ran to its end in 1 h 52 min with exit 0: REVISION PASS
+(1 base cell moved by 0.054 um, macros and supply wiring as in the base, none of 1,618
+clock-path nets rerouted, the four new flops on an existing leaf and chain), SPARES
+PASS, scan shift through all 16 chains, `SIGNOFF PASS ventnor_agu_eco: 29 passed`
+with setup +0.95 ps at SS, hold +4.1 ps at FF and slew 319.9 ps of 320, and TARGETS
+PASS. So both revisions of the 1.1 flow pass on P24, which is still not the release
+build: its stages came from several commits.
 
 Run P25 ([runs/p25_clean_signoff.rst](runs/p25_clean_signoff.rst)) was the clean
 `make signoff` of 1.1. It rebuilt every database up to the hold ECO byte-identical
