@@ -30,7 +30,7 @@ PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
 	ci function formal test model doc-images scan cts route final views signoff signoff-base signoff-eco route-image eco eco-setup eco-hold spares check-spares doc-routed-image macro-hold \
-	eco-rtl function-eco eco-functional eco-timing eco-route eco-final eco-views eco-check test-eco
+	eco-rtl function-eco eco-functional eco-timing eco-route eco-final eco-views eco-check test-eco metal-trial
 
 all: place
 
@@ -458,6 +458,25 @@ eco-check: $(ECO_BUILD)/6_final.odb
 	SPARE_DB=$< SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_spares.tcl 2>&1 \
 		| tee $(ECO_BUILD)/logs/check_spares.log || status=1; \
 	SCAN_OUT=build/scan_eco tests/scan/run.sh $< || status=1; \
+	exit $$status
+
+# Metal-only trial on the base: spares rewired by flow/eco_metal.tcl from the
+# edit list METAL_EDIT into build/ventnor_agu_metal, then the metal-only check
+# against the base's final database, the revision check (macros, supply and
+# clock-path wiring, chains) and the metal-only check's bad copies. It is no
+# part of signoff: the base and its revision are signed off without it.
+METAL_BUILD := build/$(DESIGN)_metal
+METAL_EDIT ?= tests/cases/metal_trial.tsv
+
+metal-trial: $(BUILD)/6_final.odb
+	@mkdir -p $(METAL_BUILD)/logs
+	METAL_EDIT=$(METAL_EDIT) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(METAL_BUILD)/logs/5_5_metal.log
+	status=0; \
+	METAL_EDIT=$(METAL_EDIT) $(OPENROAD) scripts/check_metal_only.tcl 2>&1 \
+		| tee $(METAL_BUILD)/logs/check_metal_only.log || status=1; \
+	BASE_DB=$(BUILD)/6_final.odb REVISION_DB=$(METAL_BUILD)/5_5_metal.odb $(OPENROAD) \
+		scripts/check_revision.tcl 2>&1 | tee $(METAL_BUILD)/logs/check_revision.log || status=1; \
+	METAL_EDIT=$(METAL_EDIT) tests/metal/run.sh || status=1; \
 	exit $$status
 
 # Load rate of the patched RTL

@@ -542,8 +542,12 @@ changed.
        SLVT, with x2 drives and a ``BUFx4f`` in the mix. The plan says that a
        change on these paths must be timed on extracted wires, because a spare
        still sits a few microns from the gates that it joins.
-     - Cluster reach in the spare stage report
-     - P24: arbiter and lanes within 6.3 um, SLVT; no metal-only trial
+     - Cluster reach in the spare stage report; ``make metal-trial``
+     - P24: arbiter and lanes within 6.3 um, SLVT. Trial M1 on P24 (one
+       lane, mask held off): the mask gate from two ``lane3`` spares cost
+       20 ps at SS on lane 3's worst valid path, which kept 99.4 ps, with 0
+       router markers and every cell in place (runs/p24_metal_trial.rst). No
+       functional metal-only change and no spare flop has been tried
    * - S2
      - high
      - ECO 1 and the carry check: the set logic of ports 0 to 2 lay 38 to 55

@@ -804,6 +804,37 @@ The floorplan check's bound of 50% on later stages is our own guard for the
 routing of the logic, so it counts the cells without the spares (names
 ``spare_*``) and reports the share with them beside it.
 
+Metal-only changes
+------------------
+
+A metal-only change is written as an edit list, one action a line, and applied
+to the base before its filler by ``flow/eco_metal.tcl`` (``make metal-trial``,
+with the list in ``METAL_EDIT``):
+
+==========================  ====================================================
+Action                      Meaning
+==========================  ====================================================
+``drive SPARE/PIN NET``     an open output of a listed spare drives a new net
+``connect SPARE/PIN NET``   an input of a listed spare leaves its tie net for NET
+``move CELL/PIN NET``       an input of another cell leaves its net for NET
+==========================  ====================================================
+
+The script reads the spare list, refuses a spare that is not on it, an input
+that is not on its tie net, a supply or clock net and a new net without a load,
+and lifts ``dont_touch`` from a used spare only while its pins are connected.
+It routes the changed nets alone, with every other wire held and the base's
+clock-path wires kept as in the revision, and fails if any cell was added,
+moved, resized or removed. It then places the base's filler again and writes
+the database, DEF, netlist and SPEF, with the slack before and after the edit
+through every moved pin. ``scripts/check_metal_only.tcl`` compares the result
+with the base's final database: every instance, fillers included, with the
+same master, place, orientation and status, and new connections only on the
+nets that the edit names and the tie nets of the spares that it connects. The
+revision check then compares macros, supply wiring and clock-path wiring. The
+script refuses clock nets, so it cannot yet use a spare flop, whose clock pin
+must join a leaf of the tree; that needs the leaf to be routed again and the
+revision check to allow it, as for the ECO revision's new flops.
+
 Sizes
 =====
 

@@ -469,6 +469,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - n/a
      - n/a
      - n/a
+   * - M1
+     - 4af5291 with ``flow/eco_metal.tcl`` and its checks added; P24's base
+     - Metal-only trial: a lane-3 mask gate from two spares, held off; 4 nets routed, 0 cells moved, METAL-ONLY PASS, REVISION PASS, 7 sign-off checks pass with ``--only`` (setup +0.944 ps, hold +3.57 ps)
+     - +1.02
+     - 0
+     - +3.57
+     - n/a
+     - 0
+     - 54,307
+     - 8,231
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -510,3 +520,4 @@ Records:
 - `Release runs for 1.0 <release_1_0.rst>`_
 - `P24, spare cells in the routed base (release 1.1) <p24_spares.rst>`_
 - `P25, make signoff of release 1.1 from a clean checkout, stopped <p25_clean_signoff.rst>`_
+- `M1, metal-only trial on P24's base <p24_metal_trial.rst>`_

@@ -108,6 +108,29 @@ timer read +1.34 ps before the spare stage and +1.03 ps after it, whose router
 moved 142 held wires. The stages before it were not compared with 1.0's
 databases. Hold and slew are as in 1.0.
 
+Where the 0.8 ps went, read from the sign-off's setup report at SS against
+P22's (runs/excerpts/p22_worst_paths.txt): the data path from the port to the
+flop has the same cells and delays within 0.1 ps. Both clock ends moved. The
+input delay counts from the register nearest the mean clock arrival (the SDC's
+port budgets), which was ``load[3].port.a_offset[9]`` at 360.9 ps in P22 and is
+``verify_buffer.last_place[34]`` at 363.6 ps here: the launch is 2.7 ps later.
+The capture flop's clock came 1.9 ps later (1,417.0 against 1,415.1 ps). So the
+path lost 0.8 ps to clock arrival, none to its own logic or wires.
+
+Why the clock came later: the total capacitance of each clock net in the SPEF
+of the hold ECO and of the spare stage, compared net by net, grew on 22 clock
+nets, by 0.1 to 0.8 fF, and fell on one. The clock port's own net ``clk`` went
+from 13.79 to 14.38 fF, and ``clknet_1_0_0_clk_regs`` from 27.5 to 28.3 fF.
+The revision check, run with the hold ECO's database as the base and the
+spare stage's as the revision, finds five clock-path nets routed again (gated
+nets and leaves of the verify buffer and of ``load[3]``'s skid clock); two of
+the 22 are among them. The other 20, ``clk`` and ``clknet_1_0_0_clk_regs``
+among them, kept their wires, so what they gained is coupling to the tie nets
+and moved wires beside them. Every clock arrival shifts by a picosecond or two, and the mean
+that sets the port budgets moved more than this flop's arrival. The flow's
+timer, which follows the same budgets, shows it too: the required time of the
+worst path rose by 1.9 ps and its arrival by 2.2 ps in the spare stage.
+
 The power check gives 69.2 mW at TT, of which 51.8 mW is macro power, 6.48 mW
 an instance: the 1.5 mW of the configuration on top of about 4.98 mW from the
 macro's Liberty model. The logic draws 17.4 mW (clock 5.2, sequential 5.5,

@@ -198,7 +198,13 @@ flavour swaps of `flow/eco.tcl` on its extracted wires (stage `5_5_eco_swap`),
 existing leaves, chain balance, scan shift). Other targets are `make macro-hold`
 (hold slack at FF at every macro input pin), `make doc-images`,
 `make doc-routed-image` and `make model` for the protocol models and the reference
-model.
+model. `make metal-trial` makes a metal-only change of the base from its spares:
+`flow/eco_metal.tcl` applies the edit list in `METAL_EDIT` (by default the trial
+`tests/cases/metal_trial.tsv`, a lane-3 mask gate held off), routes the changed nets
+alone into `build/ventnor_agu_metal`, and `scripts/check_metal_only.tcl` shows that
+every cell of the base, filler included, is where it was
+([doc/specification.rst](doc/specification.rst), Metal-only changes). It is no part
+of `make signoff`.
 
 `make signoff` builds both revisions to GDS and views and runs the sign-off command
 and the project's own checks on each: `make signoff-base` on the base revision, beside
