@@ -283,6 +283,13 @@ The rest of the fifth attempt ran alone on the machine and ended at 02:47,
   (3,414 SLVT cells of 54,480, 6.3%; no signal wire above M7; no M7 wire on
   a reserved track).
 
+Release bars on P24: ``signoff run --release -j 3`` on both configurations,
+side by side in P24's tree (the files of 656e9fe) from 02:58 to 04:03 while
+other runs shared the machine, gave ``SIGNOFF PASS ventnor_agu: 29 passed``
+(66 min) and ``SIGNOFF PASS ventnor_agu_eco: 30 passed`` (62 min). Their
+``record`` check compared the figures with the runs/signoff.csv that P24's own
+``--record`` runs had written in that tree, which is not committed.
+
 So both revisions of the 1.1 flow pass on P24. P24 is still not the release
 build: its base stages came from several commits, and the revision's flow was
 moved forward between attempts.
