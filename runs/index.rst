@@ -479,6 +479,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 0
      - 54,307
      - 8,231
+   * - P26
+     - 09936e5, one make signoff from a clean checkout (release 1.1)
+     - Every base database byte-identical to P24's; SIGNOFF PASS ventnor_agu (28 passed), every own check passes; the revision's nets stage follows P24's fifth attempt marker for marker
+     - +0.96 / n/a
+     - 0
+     - +3.6 / n/a
+     - n/a
+     - 0
+     - 54,307 / n/a
+     - 8,231 / n/a
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -521,3 +531,4 @@ Records:
 - `P24, spare cells in the routed base (release 1.1) <p24_spares.rst>`_
 - `P25, make signoff of release 1.1 from a clean checkout, stopped <p25_clean_signoff.rst>`_
 - `M1, metal-only trial on P24's base <p24_metal_trial.rst>`_
+- `P26, release 1.1: make signoff from a clean checkout <p26_release_1_1.rst>`_

@@ -62,9 +62,11 @@ build: its stages came from several commits.
 Run P25 ([runs/p25_clean_signoff.rst](runs/p25_clean_signoff.rst)) was the clean
 `make signoff` of 1.1. It rebuilt every database up to the hold ECO byte-identical
 to P24's and was then stopped in the spare stage by a stop command meant for the
-revision run. `make signoff` from a clean checkout, the `--release` runs and the
-tag `v1.1` are still to come; on this machine the whole run takes about 6.5 to 7
-hours.
+revision run. Run P26 ([runs/p26_release_1_1.rst](runs/p26_release_1_1.rst)) is the
+clean `make signoff` of 1.1 from 09936e5: every base database came out byte-identical
+to P24's, the base passed (`SIGNOFF PASS ventnor_agu: 28 passed`, every own check
+passes), and the revision was still running when this was written. The `--release`
+runs and the tag `v1.1` follow it.
 
 ### Release 1.0
 
