@@ -649,7 +649,8 @@ own records. The findings and their fixes in release 1.1 follow.
      - ``tests/revision/run.sh`` (``macro_moved``, ``strap_cut``)
      - the nine cases pass on P24's final base, with spares. On P24's
        revision (656e9fe), on its nets stage and on its final database:
-       macros and supply wiring unchanged, REVISION PASS
+       macros and supply wiring unchanged, REVISION PASS; the same again in
+       P26, the clean build of 1.1
    * - F2
      - medium
      - The revision's nets stage picked the cells to shift by the pattern

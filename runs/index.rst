@@ -457,7 +457,7 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - +3.6 / +4.1
      - n/a
      - 0
-     - 54,307 / 54,480
+     - 54,307 / 54,472
      - 8,231 / 8,250
    * - P25
      - 1673819, moved to 1b66695 while running; make signoff from a clean checkout
@@ -481,14 +481,14 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 8,231
    * - P26
      - 09936e5, one make signoff from a clean checkout (release 1.1)
-     - Every base database byte-identical to P24's; SIGNOFF PASS ventnor_agu (28 passed), every own check passes; the revision's nets stage follows P24's fifth attempt marker for marker
-     - +0.96 / n/a
+     - Exit 0 after 6 h 25 min; every database of both revisions byte-identical to P24's; SIGNOFF PASS ventnor_agu (28 passed) and ventnor_agu_eco (29 passed), REVISION PASS, every own check passes; --release on both: SIGNOFF PASS, 29 and 30 passed
+     - +1.0 / +1.4
      - 0
-     - +3.6 / n/a
+     - +3.6 / +4.1
      - n/a
      - 0
-     - 54,307 / n/a
-     - 8,231 / n/a
+     - 54,307 / 54,472
+     - 8,231 / 8,250
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area

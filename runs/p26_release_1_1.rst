@@ -82,5 +82,66 @@ markers, then check 1 with 27 markers, three nets routed again around
 obstructions at kept clock wires and 15 held nets freed. Its rounds took 20 to
 30% longer than P24's, beside the base's sign-off.
 
-The rest of the revision and its sign-off were still running when this part was
-written.
+The nets stage ended at 08:28 (route 68 min against P24's 56), with 405 nets
+routed, 119 held nets freed, 0 router markers and 0 cells moved. The repair
+stage (08:43) found 12, 4 and 0 markers at its three checks, as in P24. The
+flavour swaps made none, and finish, GDS and the four views ended at 08:53.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Against P24's revision
+   * - ``5_4_eco_route_nets.odb``, ``5_4_eco_route.odb``
+     - byte-identical
+   * - ``6_final.odb``, ``6_final.def``
+     - byte-identical; the GDS equal record for record, dates aside
+       (12,625,604 records)
+
+Both revisions of P26 are therefore the databases whose stages
+runs/p24_spares.rst describes.
+
+Sign-off of the ECO revision
+============================
+
+``make signoff-eco`` from 08:53: ``SIGNOFF PASS ventnor_agu_eco: 29 passed;
+not applicable: antenna, rebuilt, levels, faults, record``, with the figures of
+P24's revision: setup +0.95 ps at SS on ``iss_ld0_base_src[0]`` into
+``load[0].port.adder.base[12]``, hold +17.6, +9.8 and +4.1 ps at SS, TT and FF,
+signal slew 319.9 ps of 320 at SS, clock-pin slew 54.4 ps at TT, 54,472 cells,
+69.5 mW at TT, IR drop 1.42%. ``make eco-check``: ``REVISION PASS`` (1 base
+instance moved, 0 of 1,618 clock-path nets rerouted, macros and supply wiring
+unchanged, the four new flops on ``clknet_leaf_2_clk_regs`` and chain 6),
+``SPARES PASS`` and ``SCAN PASS 16 chains, 1251 shift cycles``; the load rate
+of the patched RTL 3.460 at ``RQ_DEPTH`` 16 and 48; ``TARGETS PASS`` (3,414
+SLVT cells of 54,480, 6.3%).
+
+``make signoff`` ended at 09:21:48 with exit 0, after 6 h 25 min. The
+runs/signoff.csv that its ``--record`` runs wrote equals P24's, line for line.
+
+Beside it, after its last stage: ``scripts/macro_pin_hold.tcl`` on the
+revision's final database (``HOLD_DB``, ``HOLD_SPEF``) gave 1,136 macro input
+pins, worst +11.9 ps at FF (runs/excerpts/p26_eco_macro_pin_hold.rpt; the
+base's: runs/excerpts/p26_macro_pin_hold.rpt, worst +12.0 ps), and
+``flow/route_image.tcl`` drew the base for doc/images/routed.png.
+
+Release runs
+============
+
+``signoff run --release`` on both configurations, on P26's folder, in a clone
+of bfaf865 whose runs/signoff.csv held the figures that P26's ``--record`` runs
+wrote (for the revision, P24's rows were copied in before P26 wrote them, and
+P26 then wrote the same lines). The base's ran at ``-j 4`` and nice 19 from
+07:56 to 08:33, beside the revision's stages; the revision's at ``-j 5`` from
+08:55 to 09:27, beside ``make signoff-eco``.
+
+- ``SIGNOFF PASS ventnor_agu: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``
+- ``SIGNOFF PASS ventnor_agu_eco: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults``
+
+In both, the ``record`` check compared the run's figures with that file and
+passed. Excerpt: runs/excerpts/p26_release_runs.txt. bfaf865 differs from
+09936e5 only in records, documents, the metal-only trial's new files and a new
+make target, none of them read by a stage or by the sign-off configurations.
+The tag ``v1.1`` is set on the commit that records this run.

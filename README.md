@@ -8,21 +8,35 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed block of run P22, 201 x 101 um core, macros at the south, signal wires on M4 to M7](doc/images/routed.png)
+![Routed base of run P26 (release 1.1), 201 x 101 um core, macros at the south, signal wires on M4 to M7 (flow/route_image.tcl)](doc/images/routed.png)
 
 ## Status
 
-**Release 1.1 is under way and not signed off yet.** It adds 608 spare cells to the
-base for a metal-only stepping and carries them into the ECO revision
-([doc/specification.rst](doc/specification.rst), Spare cells), and it closes the
+**Release 1.1** (tag `v1.1`) adds 608 spare cells to the base for a metal-only
+stepping, carries them into the ECO revision
+([doc/specification.rst](doc/specification.rst), Spare cells), and closes the
 findings of the release 1.0 review (F1 to F6 in
-[doc/design_review.rst](doc/design_review.rst)). The changes from 1.0:
+[doc/design_review.rst](doc/design_review.rst)). Run P26
+([runs/p26_release_1_1.rst](runs/p26_release_1_1.rst)) built it by one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of 09936e5, with `build`
+linked to an empty folder: exit 0 after 6 h 25 min, `SIGNOFF PASS ventnor_agu: 28 passed`
+and `SIGNOFF PASS ventnor_agu_eco: 29 passed`, REVISION PASS, and SPARES PASS,
+SCAN PASS and TARGETS PASS on both. `signoff run --release` on both
+configurations, on P26's folder in a clone of bfaf865 with P26's recorded figures,
+gave `SIGNOFF PASS ventnor_agu: 29 passed` and `SIGNOFF PASS ventnor_agu_eco: 30 passed`. Every database of P26 is byte-identical to the one of P24 that the
+records describe stage by stage ([runs/p24_spares.rst](runs/p24_spares.rst)).
+
+The changes from 1.0:
 
 - The base gets a stage `5_4_spares` after the hold ECO: 608 spares in 17 clusters
   and 93 tie cells, placed into free sites of the routed base, fixed, gates and tie
   cells `dont_touch`, the tie nets routed with the routed-ECO machinery. The spare
   list is `eco/spares.tsv`, checked by `scripts/check_spares.tcl` (`make check-spares`,
   and in `make eco-check` on the revision).
+- A metal-only change is an edit list that `flow/eco_metal.tcl` applies to the base
+  (`make metal-trial`); `scripts/check_metal_only.tcl` shows that every cell, filler
+  included, stays where it was. Trial M1 built a lane-3 mask gate from two spares,
+  held off ([runs/p24_metal_trial.rst](runs/p24_metal_trial.rst)).
 - The revision's cells take the prefix `rev_`, its nets stage takes the new cells
   from the base's instance list and shifts no cell of the clock tree, both of its
   routed stages keep the wire of every clock-path net of the base
@@ -35,38 +49,22 @@ findings of the release 1.0 review (F1 to F6 in
   spare reserve and reports the share with it; the outline target is the starting
   utilization of 45%, which the floorplan sizes the core for.
 
-Run P24 ([runs/p24_spares.rst](runs/p24_spares.rst), 462c340 to 64c6b2c) is the
-first build of the 1.1 flow. It is not a clean checkout: its stages to the flavour
-swaps were taken from a build of 1.0's flow whose inputs are unchanged, and make ran
-the rest. Its base with the spares gave `SIGNOFF PASS ventnor_agu: 28 passed`, with
-setup +0.96 ps at SS (1.0: +1.8 ps, on the same path), hold +3.6 ps at FF, signal
-slew 319.7 ps of 320 and IR drop 1.42%. Its own checks passed but two: scan shift and
-the floorplan check counted the 35 unused spare flops as off-chain, and the floorplan
-check failed on utilization, 50.3% against its 50%. Both checks now leave unused
-spare flops out; on the same database scan shift passes, and the floorplan check
-passes every item at 1b66695 (49.95% without the spares, 50.33% with them).
+Margins against 1.0: hold at FF (+3.6 ps on the base, +4.1 ps on the revision;
+1.0: +3.6 and +4.0 ps) and signal slew (319.7 and 319.9 ps of 320; 1.0: 319.8 and
+319.9 ps) are as in 1.0 or better, and the revision's setup is
+thicker (+0.95 ps against +0.5 ps). The base's setup is thinner, +0.96 ps against
++1.8 ps, on the same path (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`).
+Its logic and wires have the same delays; the spare stage added 0.1 to 0.8 fF of
+coupling to 22 clock nets, the clock port's net among them, so the register clocks
+arrive a picosecond or two later, and the input budget, which counts from the
+register nearest the mean arrival, moved 2.7 ps while this flop's clock moved
+1.9 ps ([runs/p24_spares.rst](runs/p24_spares.rst), Sign-off).
 
-The ECO revision on P24's base took five attempts at its nets stage; each of the
-first four found a fault of the new flow, fixed before the next: a last router round
-that needed one more try, a router message that names a pin instead of a net, four
-gated clock nets that the router rerouted where new flops crossed them (the fault
-that F2 is about), and markers against the kept clock wires that only a check session
-sees. The fifth, at 656e9fe, ran to its end in 1 h 52 min with exit 0: REVISION PASS
-(1 base cell moved by 0.054 um, macros and supply wiring as in the base, none of 1,618
-clock-path nets rerouted, the four new flops on an existing leaf and chain), SPARES
-PASS, scan shift through all 16 chains, `SIGNOFF PASS ventnor_agu_eco: 29 passed`
-with setup +0.95 ps at SS, hold +4.1 ps at FF and slew 319.9 ps of 320, and TARGETS
-PASS. So both revisions of the 1.1 flow pass on P24, which is still not the release
-build: its stages came from several commits.
-
-Run P25 ([runs/p25_clean_signoff.rst](runs/p25_clean_signoff.rst)) was the clean
-`make signoff` of 1.1. It rebuilt every database up to the hold ECO byte-identical
-to P24's and was then stopped in the spare stage by a stop command meant for the
-revision run. Run P26 ([runs/p26_release_1_1.rst](runs/p26_release_1_1.rst)) is the
-clean `make signoff` of 1.1 from 09936e5: every base database came out byte-identical
-to P24's, the base passed (`SIGNOFF PASS ventnor_agu: 28 passed`, every own check
-passes), and the revision was still running when this was written. The `--release`
-runs and the tag `v1.1` follow it.
+Before P26, run P24 was the first build of the 1.1 flow, from several commits, and
+its ECO revision took five attempts at its nets stage, each of the first four
+finding a fault of the new flow that was fixed before the next. Run P25, the first
+clean `make signoff` of 1.1, was stopped in the spare stage by a stop command meant
+for another run ([runs/p25_clean_signoff.rst](runs/p25_clean_signoff.rst)).
 
 ### Release 1.0
 
@@ -135,36 +133,38 @@ flow's timer).
 
 ## Targets and results
 
-Figures of the base revision come from P22's whole sign-off run at 6db6e95 (P21 B's
-stages to detailed routing, flavour swaps of b23ce6c, ECO stages of 126565c), and
-its `--release` run at 846947b gave the same figures; rows that name another run say
-so. Figures of the ECO revision come from run ECO B on P22: its route, repair and swap
-stages and `make signoff-eco` at 652e676 ([runs/p22_eco_revision_b.rst](runs/p22_eco_revision_b.rst))
-and its `--release` run at 846947b.
+Every figure of release 1.1 comes from run P26, the one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of 09936e5
+([runs/p26_release_1_1.rst](runs/p26_release_1_1.rst)), unless the row names
+another run; the `--release` runs at bfaf865 on P26's folder gave the same
+figures. Figures of release 1.0 (P22 and its ECO revision) are in this table at tag `v1.0`
+and in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +1.8 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`, `runs/excerpts/p22_worst_paths.txt`) | met: +0.5 ps on the same path (`runs/excerpts/eco_b_worst_paths.txt`, from P23) | P22; ECO B on P22 and P23 |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | met: +17.6, +9.8 and +4.0 ps | P22; ECO B on P22 |
-| Signal slew, capacitance | Liberty and SDC limits | met: 319.8 ps at SS (limit 320), 301 ps at TT, 315 ps at FF; capacitance at most 15.2 of 23.0 fF | met: 319.9 ps at SS, 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 fF | P22; ECO B on P22 |
-| Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | met: 54.7 ps | P22; ECO B on P22 |
-| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+330 ps) | met | P22; ECO B on P22 |
-| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload), 3.462 (reference model) | 3.46 | P22; ECO B on P22 |
-| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | 5d710ad, `make test`; `make test-eco` in ECO B on P22 |
-| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P22; ECO B on P22 |
-| Placed cells | about 48,000 | 47,414 placed (P4); 53,606 routed | 53,771 routed: 189 added, 24 removed, 16 resized or swapped | P22; ECO B on P22 |
-| Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan, 50% routed | as the base | P22 |
-| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes on the final database; scan shift through all 16 chains passes (1,245 cycles) | `make eco-check`: REVISION PASS, 1 base instance moved (limit 300), the four new flops on the existing leaf `clknet_leaf_2_clk_regs` and on chain 6 (chains 589 to 593), scan shift through all 16 chains passes (1,251 cycles) | P22; ECO B on P22 |
-| SLVT share | at most 25% of cells | 5.7% (3,082 of 53,614) | 5.7% | P22; ECO B on P22, `check_targets.py` |
-| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | TARGETS PASS on its layout and abstract | P22; ECO B on P22, `check_targets.py` |
-| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | 1.42% at TT | P22; ECO B on P22 |
-| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass | met: 0 routing markers, DRC and LVS pass | P22; ECO B on P22 |
-| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P22; ECO B on P22 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P22; ECO B on P22 |
-| Port buffers | a buffer at every switching port | passes | passes | P22; ECO B on P22 |
-| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | worst +11.9 ps (`wmask_in[29]` of `load[0]`'s low-ways macro), none under 10 ps | P22, `make macro-hold`, `runs/excerpts/p22_macro_pin_hold.rpt`; ECO B on P22, `scripts/macro_pin_hold.tcl` with `HOLD_DB` and `HOLD_SPEF` on its final database, `runs/excerpts/eco_b_p22_macro_pin_hold.rpt` |
-| Equivalence | netlist equals RTL | equiv and rtl pass | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points (`runs/excerpts/eco_p23_equiv.txt`) | P22; ECO B on P22 and P23 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (6db6e95); with `--release`, 29 passed (846947b); from one clean `make signoff`, 28 passed | **SIGNOFF PASS** with `--release`, 30 passed (846947b); from one clean `make signoff`, 29 passed | P22, 43 min, release 28 min; ECO B on P22, release 28 min; P23 |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +0.96 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`; 1.0: +1.8 ps, see Status) | met: +0.95 ps on the same path (1.0: +0.5 ps) | P26 |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | met: +17.6, +9.8 and +4.1 ps | P26 |
+| Signal slew, capacitance | Liberty and SDC limits | met: 319.7 ps at SS (limit 320), 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 of 23.0 fF | met: 319.9 ps at SS, 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 fF | P26 |
+| Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | met: 54.4 ps | P26 |
+| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+327.9 ps on the flow's timer) | met (+282.7 ps on the flow's timer) | P26 |
+| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload) | 3.46 | P26 |
+| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | P26 (`tests/load_rate/run.sh`, `make test-eco`) |
+| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P26 |
+| Placed cells | about 48,000 | 47,414 placed (P4); 54,307 routed, 608 spares and 93 tie cells among them | 54,472 routed: 189 added, 24 removed, 22 swapped in place | P26 |
+| Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan; routed 49.95% without the spares, 50.33% with them | as the base | P26 (`scripts/check_floorplan.tcl`) |
+| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes every item on the final database; scan shift through all 16 chains passes (1,245 cycles) | `make eco-check`: REVISION PASS, 1 base instance moved by 0.054 um (limit 300), macros and supply wiring unchanged, 0 of 1,618 clock-path nets rerouted, the four new flops on the existing leaf `clknet_leaf_2_clk_regs` and on chain 6 (chains 589 to 593); scan shift through all 16 chains passes (1,251 cycles) | P26 |
+| Spare cells | about 1% of the cells, unused, listed | 608 spares in 17 clusters, 93 tie cells, `SPARES PASS` against `eco/spares.tsv` | `SPARES PASS`, the same 608 spares | P26 (`make check-spares`, `make eco-check`) |
+| SLVT share | at most 25% of cells | 6.3% (3,402 of 54,315) | 6.3% (3,414 of 54,480) | P26, `check_targets.py` |
+| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | TARGETS PASS on its layout and abstract | P26, `check_targets.py` |
+| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | 1.42% at TT | P26 |
+| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass | met: 0 routing markers, DRC and LVS pass | P26 |
+| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P26 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P26 |
+| Port buffers | a buffer at every switching port | passes | passes | P26 |
+| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins, none under 10 ps (`runs/excerpts/p26_macro_pin_hold.rpt`) | worst +11.9 ps of 1,136 pins, none under 10 ps (`runs/excerpts/p26_eco_macro_pin_hold.rpt`) | P26 (`scripts/macro_pin_hold.tcl`) |
+| Equivalence | netlist equals RTL | equiv and rtl pass; rtl rests on 20,000 random cycles for 4 of 28,144 compare points (F5) | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points (F5) | P26 |
+| Power at TT, workload | reported | 69.2 mW: macros 51.8 (the configured 1.5 mW each on top of their Liberty power), clock 5.2, sequential 5.5, combinational 6.7 | 69.5 mW: macros 51.8, clock 5.3, sequential 5.7, combinational 6.7 | P26 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed; with `--release`, 29 passed | **SIGNOFF PASS**, 29 passed; with `--release`, 30 passed | P26; `--release` at bfaf865 (`runs/excerpts/p26_release_runs.txt`) |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
@@ -246,10 +246,14 @@ under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, `patch` for
   repository, six seeds each), depth 16 gave 3.332 against 3.342 at 48 with 3%, and
   3.030 against 3.087 with 5%, so on the committed workload the test at 48 shows only
   that the larger queue builds and runs.
-- Thin margins at sign-off: setup +1.8 ps on the base and +0.5 ps on the ECO revision
-  (both on `iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`), signal slew
-  319.8 and 319.9 ps against 320, hold +3.6 and +4.0 ps at FF. A change of tool
-  version or thread count that moves any of them reruns the stages and may miss.
+- Thin margins at sign-off in 1.1 (P26): setup +0.96 ps on the base and +0.95 ps on
+  the ECO revision (both on `iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`),
+  signal slew 319.7 and 319.9 ps against 320, hold +3.6 and +4.1 ps at FF. A change of
+  tool version or thread count that moves any of them reruns the stages and may miss.
+- The metal-only procedure has been tried once (M1, on the base of P24, whose
+  databases P26 rebuilt byte for byte): a mask gate held off, so no functional change
+  and no spare flop. The script refuses clock nets, so a change that needs a spare
+  flop cannot yet be made with it, and the trial's GDS was not streamed or compared.
 - The `rtl` check rests on 20,000 random cycles, not a proof, for 4 of 28,154 compare
   points (`replay_queue.verify_count[1]` to `[4]`) of the ECO revision in 1.0, and
   in P24 for the same four points of the base (4 of 28,144), which has no gate of the
