@@ -11,9 +11,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The micro-tag macro has a typical view only, so its delays get 10%.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+# The micro-tag macro has a typical (TT, 0.7 V, 25 C) timing view only, and
+# both corners read it. Its derates take the place of the 5% OCV on it and come
+# from the kit's own cells. Late: LVT buffers slow by at least 1.34 from TT to
+# SS (LVT flops 1.40, SRAM-threshold cells 1.50 to 1.65), times 1.05 of OCV,
+# is 1.41. Early: LVT buffers take as little as 0.714 of their TT delay at FF
+# (LVT flops 0.711), times 0.95 of OCV, is 0.68. We derate by the same 41% on
+# both sides, so the early 0.59 covers that with room.
+set_timing_derate -cell_delay -early 0.59 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.41 [get_lib_cells */fakeregfile_64x64]
 
 # Scan enable
 # Held low in functional sign-off. The flow leaves it free so that shift

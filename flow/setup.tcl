@@ -33,7 +33,7 @@ foreach tag $vt_tags {
 
 # Micro-tag macro
 # Its Liberty is typical only, so both corners read the same view and the
-# SDC derates it by 10%.
+# mode SDCs derate it to SS and FF.
 set macro_master fakeregfile_64x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $lib_dir/$macro_master.lib

@@ -6,6 +6,10 @@ cells = 96000
 
 [limits]
 ir_drop_pct = 3
+# The micro-tag macro has a typical timing view only. The kit's own cells slow by at least
+# 1.34 from TT to SS (LVT buffers; LVT flops 1.40, SRAM-threshold cells 1.50 to 1.65), and
+# the 5% OCV comes on top: 1.34 x 1.05 = 1.41.
+typical_view_derate_percent = 41
 
 [routing]
 top_layer = "M7"
