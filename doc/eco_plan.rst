@@ -246,7 +246,7 @@ Polling loop example
 --------------------
 
 This is finding C1 of Ventnor-AGU design review. The line in set 5, way 3 is
-in the table. In cycle 10 load H on ``ld0`` and poll P0 on ``ld1`` transfer,
+in the table. In cycle 10 load H on ``ld1`` and poll P0 on ``ld0`` transfer,
 both to that line. From cycle 11 the scheduler sends one poll a cycle to the
 same line on the lowest ready load link, and nothing else. Cycles are numbered
 as in the specification's worked example. The count and mask are the values
@@ -255,7 +255,7 @@ held in the cycle.
 =====  =====  ====  ======================  ===================================
 Cycle  Count  Mask  Stage R                 Result
 =====  =====  ====  ======================  ===================================
-13     0      0     H lane 0, P0 lane 1     Lane order 1, 2, 3, 0, so P0 leaves.
+13     0      0     H lane 1, P0 lane 0     Lane order 2, 3, 0, 1, so P0 leaves.
                                             H enters the queue at edge 14.
 14     0      0     P1                      P1 leaves, H loses (1).
 15-20  1-6    0     P2 to P7                Each poll leaves, H loses (2 to 7).
@@ -479,9 +479,10 @@ open already and needs no change. Neither model has been run with the mask.
 Status
 ======
 
-Both changes have been run in RTL, and neither in the flow. The function
-checks of the revision's sign-off configuration (lock, design, bench, coverage
-and mutants) pass on the copy that ``make eco-rtl`` writes.
+Both changes are in the ECO revision, which is routed and signed off at release
+1.1 with the base revision. The function checks of the revision's sign-off
+configuration (lock, design, bench, coverage and mutants) pass on the copy that
+``make eco-rtl`` writes.
 
 ==========================  =================================================
 Check                       Result on the patched RTL

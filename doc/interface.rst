@@ -35,8 +35,8 @@ Port               Dir  Width  Clock    Budget    Meaning
 ``axi_rst_n``      in   1      axi_clk  890 ps    Synchronous reset of the axi_clk
                                                   domain, active low
 ``scan_en``        in   1                         Scan shift enable, 0 in ``func``
-``scan_in``        in   16     clk      5.0 ns    Chain inputs, ``shift`` only
-``scan_out``       out  16     clk      5.0 ns    Chain outputs, ``shift`` only
+``scan_in``        in   16     clk      5.0 ns    Chain inputs (500 ps in ``func``)
+``scan_out``       out  16     clk      5.0 ns    Chain outputs (500 ps in ``func``)
 =================  ===  =====  =======  ========  ===================================
 
 Chain 15 is clocked by ``axi_clk`` and the others by ``clk``.
@@ -235,7 +235,13 @@ some lane's own load does not leave, or in a frozen cycle in which a verify
 place is free. Lanes always win over the head. A stream of loads that wins the head's bank in every cycle,
 such as a polling loop, therefore delays the head until the stream pauses, at
 the latest when the core runs out of load queue tags. The queue then holds one
-entry and nothing freezes. The second functional ECO bounds this wait.
+entry and nothing freezes. A stream that asks for one bank in every cycle takes
+all of that bank, so entries for it that are already queued, for example after a
+burst on several links, stay queued for as long as the stream lasts. The block
+then freezes by the usual rule while they are more than ``RQ_DEPTH`` - 4 (two
+cycles in three for one poll a cycle on the lowest ready link), stores included.
+They drain once the stream leaves the bank idle in some cycles. The second
+functional ECO bounds the wait of the head.
 
 With ``predict_enable`` at 0 every lookup gives no hit, for first passes and
 replay copies alike. A way-known head makes no lookup, so it still leaves with
@@ -358,7 +364,9 @@ one read may be outstanding together. A read whose AR handshake completes at the
 commit edge of a write returns the old value.
 
 A new CTRL value is used in the ``clk`` domain from the cycle that starts at the
-commit edge.
+commit edge. A lookup uses the ``predict_enable`` and ``hash_select`` of its last
+cycle in stage A (Ventnor-AGU specification, Pipeline), which is cycle *t+2* for
+a load that transfers in cycle *t* and meets no frozen cycle.
 
 Counter timing
 --------------
@@ -414,8 +422,8 @@ Requests that meet
 Case                                       Outcome
 =========================================  ===================================================
 Two lanes ask for one bank                 The lane earlier in the rotating order leaves. The
-                                           other is written into the replay queue, losers in
-                                           lane order, and leaves later with the same way.
+                                           other is written into the replay queue, losers
+                                           lane 0 first, and leaves later with the same way.
 Replay head against new issue              Every bubble holds one load link not ready for a
                                            cycle. A way-known head uses only a lane whose own
                                            load does not leave, and has the lowest priority
@@ -493,8 +501,9 @@ a run of losses.
 Without a frozen cycle the head therefore leaves at the latest in the fourth
 cycle after its eighth loss in a row. That replaces the statements of Load
 requests that lanes always win over the head and that the block sets no bound.
-For example, with the line of set 5, way 3 in the table, load H on ``ld0`` and
-a load P0 on ``ld1`` to that line transfer in cycle 10, and from cycle 11 one
+The bound is for the head alone, and the entries behind it wait their turn.
+For example, with the line of set 5, way 3 in the table, load H on ``ld1`` and
+a load P0 on ``ld0`` to that line transfer in cycle 10, and from cycle 11 one
 load to the line transfers every cycle on the lowest ready load link. P0
 leaves in cycle 14, and H, which lost to it, leaves in cycle 23. From then on
 every ninth load of the stream is held, and it leaves 13 cycles after its

@@ -119,7 +119,7 @@ VA             0x0000_7F12_3456_7B50
 The table uses hash 0 (the reset value of CTRL) and holds tag 0x2BB with its
 valid bit set in set 45, way 7. The replay queue is empty, so no bubble holds
 the port. Counting cycles from the first cycle after reset, the priority pointer
-is 13 mod 4 = 1 in cycle 13.
+is (13 + 1) mod 4 = 2 in cycle 13.
 
 =====  =====  ===============================================================
 Cycle  Stage  What happens
@@ -134,8 +134,8 @@ Cycle  Stage  What happens
               bits [19:10]) matches and is valid, so hit is 1 and way is 7.
               VA[63:47] are all zero, so the load is canonical. VA[11:6] is
               45, equal to the predicted set, so no carry mispredict.
-13     R      The load asks for bank 7. The lane order is 1, 2, 3, 0, so
-              lane 0 wins unless lane 1, 2 or 3 also asks for bank 7.
+13     R      The load asks for bank 7. The lane order is 2, 3, 0, 1, so
+              lane 0 wins unless lane 2 or 3 also asks for bank 7.
 14            ``dc_ld0`` carries addr 0x7F12_3456_7B50, way 7, bank 0x080,
               hit 1, size 3, fault 0. The load sits in the first verify place.
 16            The cache reports on ``dc_vfy0`` (present 1, way_miss 0).
@@ -275,8 +275,9 @@ Hit                    Asks for bank = way and leaves if no lane of higher
 =====================  ======================================================
 
 The lane order rotates. In cycle *t* it is (r, r+1, r+2, r+3) mod 4, where the
-pointer r is 0 in the first cycle after reset and steps by one every cycle,
-frozen or not. Entries written in one cycle are written in lane order.
+pointer r is 1 in the first cycle after reset and steps by one every cycle,
+frozen or not. Entries written in one cycle are written lane 0 first, whatever
+the rotation.
 
 Replay queue
 ------------
@@ -286,9 +287,9 @@ size, tag, way[3:0] and way_known. Only the head, the oldest entry, is ever
 served, so entries leave in exactly the order in which they entered. The queue
 has four write slots a cycle, filled in this order:
 
-#. Stage-R losers and carry mispredicts, in lane order.
+#. Stage-R losers and carry mispredicts, in lane number order.
 #. Way-miss FIFO entries, oldest first.
-#. This cycle's way-miss reports, in lane order.
+#. This cycle's way-miss reports, in lane number order.
 
 The room for writes is ``RQ_DEPTH`` - q, where q is the occupancy at the start
 of the cycle. An entry that the head frees in the same cycle is not counted,
@@ -517,14 +518,14 @@ Ports                        Mode    Clock      Budget
 ``axi_*``                    func    axi_clk    input and output 890 ps
 ``rst_n``                    func    clk        input 500 ps
 ``axi_rst_n``                func    axi_clk    input 890 ps
+``scan_in``, ``scan_out``    func    clk        input and output 500 ps
 ``scan_in``, ``scan_out``    shift   clk        input and output 5.0 ns
 ===========================  ======  =========  =============================
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output sees a 2 fF
 load. These are our chosen environment, since the core has not given its own.
-The scan budget is half the shift period, and ``scan_out[15]`` is timed on
-``axi_clk``. In ``func`` the scan ports carry no data while ``scan_en`` is low,
-so they are not timed in that mode.
+The scan budget in ``shift`` is half the shift period. Both modes time every
+scan port on ``clk``.
 
 Timing budget
 =============
