@@ -30,7 +30,7 @@ PLACE_INPUTS := $(COMMON) flow/place.tcl flow/scan.tcl $(SDC)
 
 .PHONY: all synth floorplan global_place place images ci-flow check-floorplan early clean FORCE \
 	ci function formal test model doc-images scan cts route final views signoff signoff-base signoff-eco route-image eco eco-setup eco-hold spares check-spares doc-routed-image macro-hold \
-	eco-rtl function-eco eco-functional eco-timing eco-route eco-final eco-views eco-check test-eco metal-trial
+	eco-rtl function-eco eco-functional eco-timing eco-route eco-final eco-views eco-check test-eco metal-trial macro-paths
 
 all: place
 
@@ -236,6 +236,18 @@ check-spares: $(BUILD)/6_final.odb
 # Hold slack at every macro input pin of the final database, at FF
 macro-hold: $(BUILD)/6_final.odb
 	$(OPENROAD) scripts/macro_pin_hold.tcl
+
+# Setup at SS and hold at FF of the macro-launched paths and the macro input
+# pins, in both modes, on the final database of PATHS_BUILD (the base's or
+# the revision's folder)
+PATHS_BUILD ?= $(BUILD)
+macro-paths: $(PATHS_BUILD)/6_final.odb
+	@mkdir -p $(PATHS_BUILD)/reports
+	for mode in func shift; do for corner in ss ff; do \
+		PATHS_DB=$(PATHS_BUILD)/6_final.odb PATHS_SPEF=$(PATHS_BUILD)/6_final.spef PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+			PATHS_OUT=$(PATHS_BUILD)/reports/macro_paths.$$mode.$$corner.rpt $(OPENROAD) scripts/macro_paths.tcl \
+			2>&1 | tail -1; \
+	done; done
 
 # Layout picture and congestion map
 images: $(REPORTS)/3_place.png

@@ -542,7 +542,7 @@ Stage I                1,111 - 500 arrival - 33                          578 ps
 Result capture         1,111 - 610 arrival - 33                          468 ps
 Verify, fill inputs    1,111 - 445 arrival - 33                          633 ps
 Stage B to macros      1,111 - 33 - 50 macro setup                       1,028 ps
-Stage A after access   1,111 - 33 - 240 access (218 + 10%)               838 ps
+Stage A after access   1,111 - 33 - 307 access (218 x 1.41)              771 ps
 Arbitration loop       1,111 - 33                                        1,078 ps
 Outputs                1,111 - 500 budget - 33                           578 ps
 =====================  ================================================  ========
@@ -556,9 +556,9 @@ Stage B adds the six-bit predicted set and drives it to both macros and to the
 valid-bit row select. The 64-bit three-input add and the checks go to the
 stage-A register in parallel and have the whole cycle.
 
-Stage A is the SRAM read cycle. The macro Liberty is typical only, so we add 10%
-to its 218 ps access as an estimate for SS and mark every figure that rests on it
-as an estimate. What remains covers the wire across the 10 um channel, twelve
+Stage A is the SRAM read cycle. The macro Liberty is typical only, so the
+constraints derate its 218 ps access by 1.41 as an estimate for SS, and every
+figure that rests on it is marked as an estimate. What remains covers the wire across the 10 um channel, twelve
 10-bit compares, the valid masks and the way encode. The hash is formed in
 parallel from the stage-B register and is ready before the macro data.
 
