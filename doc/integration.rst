@@ -151,7 +151,9 @@ Spares     ``eco/spares.tsv``, every spare cell and tie cell with its place,
 ``make eco-final eco-views`` writes the same set for the ECO revision, from
 its own routed database, to ``build/ventnor_agu_eco`` and
 ``build/ventnor_agu_eco/views``, under the same file names. The two sets must
-not be mixed. Neither ECO changes a port, a pin or a budget. The first changes which
+not be mixed. The micro-tag macro has a typical timing view only, so both SDCs
+carry its derate, and every timing and power figure of the block that rests on
+it is an estimate. Neither ECO changes a port, a pin or a budget. The first changes which
 set a load reads and so the carry-mispredict rate, the second can hold a load
 for one cycle to let the replay head leave, and both are visible only in the
 cache traffic and the event counters (Ventnor-AGU interface, Revised behaviour).

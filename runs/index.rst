@@ -489,6 +489,16 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 0
      - 54,307 / 54,472
      - 8,231 / 8,250
+   * - P27
+     - 1fe820d, one make signoff from a clean checkout, macro derate 1.41 late and 0.59 early
+     - Exit 0 after 5 h 13 min; the derate changed no layout decision (placement and global route byte-identical to the former SDC's, every sign-off figure as in P26); SIGNOFF PASS ventnor_agu (28 passed) and ventnor_agu_eco (29 passed), REVISION PASS, every own check passes; macro-launched paths +297.5 ps at SS on both; --release: SIGNOFF PASS, 29 and 30 passed
+     - +1.0 / +1.4
+     - 0
+     - +3.6 / +4.1
+     - n/a
+     - 0
+     - 54,307 / 54,472
+     - 8,231 / 8,250
 
 Hold is not repaired before the clock tree, so the hold column only records
 where it starts. Overflow is from a global route of the placed database. Area
@@ -532,3 +542,4 @@ Records:
 - `P25, make signoff of release 1.1 from a clean checkout, stopped <p25_clean_signoff.rst>`_
 - `M1, metal-only trial on P24's base <p24_metal_trial.rst>`_
 - `P26, release 1.1: make signoff from a clean checkout <p26_release_1_1.rst>`_
+- `P27, both revisions timed with the derived macro derate <p27_macro_derate.rst>`_

@@ -75,6 +75,13 @@ puts $file "Written by scripts/macro_paths.tcl from [file tail $stage_db] ($wire
 set worst {}
 foreach {group select} [list launched [list -from $outputs] input_pins [list -to $inputs]] {
     set paths [find_timing_paths -path_delay $delay_type {*}$select -group_path_count 5000 -endpoint_path_count 1]
+    # In shift every register takes its scan input, so no macro output is read
+    if {[llength $paths] == 0 && $group eq "launched" && $mode eq "shift"} {
+        puts $file ""
+        puts $file "$group: [llength [lindex $select 1]] pins, no timed path (scan_en is 1)"
+        lappend worst $group none
+        continue
+    }
     if {[llength $paths] == 0} {
         error "no $group paths at $lib_corner in $mode"
     }
@@ -99,7 +106,8 @@ close $file
 
 # The two worst paths of each group in full
 foreach select [list [list -from $outputs] [list -to $inputs]] {
+    if {[dict get $worst [expr {[lindex $select 0] eq "-from" ? "launched" : "input_pins"}]] eq "none"} continue
     report_checks -path_delay $delay_type {*}$select -group_path_count 2 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew cap} -digits 1 >> $output
 }
-puts "macro paths, $mode at $lib_corner: [join [lmap {group slack} $worst {format "%s %.1f ps" $group $slack}] {, }]"
+puts "macro paths, $mode at $lib_corner: [join [lmap {group slack} $worst {expr {$slack eq "none" ? "$group none" : [format "%s %.1f ps" $group $slack]}}] {, }]"

@@ -12,6 +12,28 @@ is one flat block, `ventnor_agu`, in ASAP7 at 900 MHz. The specification is in
 
 ## Status
 
+**Micro-tag read at SS.** The micro-tag macro has a typical (TT, 0.7 V, 25 C)
+timing view only. Both mode SDCs derate it by 1.41 late, the kit's own TT-to-SS
+slowdown with the 5% OCV on top, and by 0.59 early, the sign-off bound, which
+covers the kit's TT-to-FF speed-up with OCV (0.68). The derivation stands beside
+the derate in the constraints. Sign-off therefore times the 218 ps access at
+307 ps at SS. Every figure that rests on that view is marked *estimate* in the
+table below: setup at SS, hold and macro input pin hold at FF, power and IR drop.
+
+Run P27 ([runs/p27_macro_derate.rst](runs/p27_macro_derate.rst)) built both
+revisions with these constraints by one `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of 1fe820d, with `build` linked to an empty folder. It ended with exit 0
+after 5 h 13 min, with `SIGNOFF PASS ventnor_agu: 28 passed` and
+`SIGNOFF PASS ventnor_agu_eco: 29 passed`, REVISION PASS, and SPARES PASS, SCAN PASS
+and TARGETS PASS on both. `signoff run --release` on P27's folder gave
+`SIGNOFF PASS ventnor_agu: 29 passed` and `SIGNOFF PASS ventnor_agu_eco: 30 passed`. The paths that the macros
+launch into the stage-R registers keep +297.5 ps of setup at SS on both revisions,
+67.6 ps less than under the former 1.10, and would still meet timing at a derate of
+2.77. The derate changed no layout decision, and every sign-off figure of both
+revisions equals that of release 1.1 (P26).
+
+### Release 1.1
+
 **Release 1.1** (tag `v1.1`) adds 608 spare cells to the base for a metal-only
 stepping, carries them into the ECO revision
 ([doc/specification.rst](doc/specification.rst), Spare cells), and closes the
@@ -133,38 +155,37 @@ flow's timer).
 
 ## Targets and results
 
-Every figure of release 1.1 comes from run P26, the one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of 09936e5
-([runs/p26_release_1_1.rst](runs/p26_release_1_1.rst)), unless the row names
-another run; the `--release` runs at bfaf865 on P26's folder gave the same
-figures. Figures of release 1.0 (P22 and its ECO revision) are in this table at tag `v1.0`
-and in [runs/release_1_0.rst](runs/release_1_0.rst).
+Every figure comes from run P27, the one `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of 1fe820d ([runs/p27_macro_derate.rst](runs/p27_macro_derate.rst)),
+unless the row names another run. Figures marked *estimate* rest on the micro-tag
+macro's typical-only timing view and its derate (Status). Figures of releases 1.0 and 1.1 are in this table at tags `v1.0` and `v1.1`.
 
 | Target | Required | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +0.96 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`; 1.0: +1.8 ps, see Status) | met: +0.95 ps on the same path (1.0: +0.5 ps) | P26 |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps | met: +17.6, +9.8 and +4.1 ps | P26 |
-| Signal slew, capacitance | Liberty and SDC limits | met: 319.7 ps at SS (limit 320), 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 of 23.0 fF | met: 319.9 ps at SS, 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 fF | P26 |
-| Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | met: 54.4 ps | P26 |
-| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+327.9 ps on the flow's timer) | met (+282.7 ps on the flow's timer) | P26 |
-| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload) | 3.46 | P26 |
-| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | P26 (`tests/load_rate/run.sh`, `make test-eco`) |
-| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P26 |
-| Placed cells | about 48,000 | 47,414 placed (P4); 54,307 routed, 608 spares and 93 tie cells among them | 54,472 routed: 189 added, 24 removed, 22 swapped in place | P26 |
-| Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan; routed 49.95% without the spares, 50.33% with them | as the base | P26 (`scripts/check_floorplan.tcl`) |
-| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes every item on the final database; scan shift through all 16 chains passes (1,245 cycles) | `make eco-check`: REVISION PASS, 1 base instance moved by 0.054 um (limit 300), macros and supply wiring unchanged, 0 of 1,618 clock-path nets rerouted, the four new flops on the existing leaf `clknet_leaf_2_clk_regs` and on chain 6 (chains 589 to 593); scan shift through all 16 chains passes (1,251 cycles) | P26 |
-| Spare cells | about 1% of the cells, unused, listed | 608 spares in 17 clusters, 93 tie cells, `SPARES PASS` against `eco/spares.tsv` | `SPARES PASS`, the same 608 spares | P26 (`make check-spares`, `make eco-check`) |
-| SLVT share | at most 25% of cells | 6.3% (3,402 of 54,315) | 6.3% (3,414 of 54,480) | P26, `check_targets.py` |
-| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | TARGETS PASS on its layout and abstract | P26, `check_targets.py` |
-| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT | 1.42% at TT | P26 |
-| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass | met: 0 routing markers, DRC and LVS pass | P26 |
-| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P26 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P26 |
-| Port buffers | a buffer at every switching port | passes | passes | P26 |
-| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins, none under 10 ps (`runs/excerpts/p26_macro_pin_hold.rpt`) | worst +11.9 ps of 1,136 pins, none under 10 ps (`runs/excerpts/p26_eco_macro_pin_hold.rpt`) | P26 (`scripts/macro_pin_hold.tcl`) |
-| Equivalence | netlist equals RTL | equiv and rtl pass; rtl rests on 20,000 random cycles for 4 of 28,144 compare points (F5) | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points (F5) | P26 |
-| Power at TT, workload | reported | 69.2 mW: macros 51.8 (the configured 1.5 mW each on top of their Liberty power), clock 5.2, sequential 5.5, combinational 6.7 | 69.5 mW: macros 51.8, clock 5.3, sequential 5.7, combinational 6.7 | P26 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed; with `--release`, 29 passed | **SIGNOFF PASS**, 29 passed; with `--release`, 30 passed | P26; `--release` at bfaf865 (`runs/excerpts/p26_release_runs.txt`) |
+| Core clock `clk`, 900 MHz, SS, 5% OCV, 33 ps uncertainty | setup slack >= 0 | met: +0.96 ps (`iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`), *estimate* | met: +0.95 ps on the same path, *estimate* | P27 |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | hold slack >= 0 | met: +17.6, +8.7 and +3.6 ps, *estimate* | met: +17.6, +9.8 and +4.1 ps, *estimate* | P27 |
+| Signal slew, capacitance | Liberty and SDC limits | met: 319.7 ps at SS (limit 320), 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 of 23.0 fF | met: 319.9 ps at SS, 301.3 ps at TT, 315.4 ps at FF; capacitance at most 15.2 fF | P27 |
+| Clock-pin slew at TT | at most 60 ps | met: 54.4 ps | met: 54.4 ps | P27 |
+| AXI clock `axi_clk`, 450 MHz | setup slack >= 0 | met (+327.9 ps on the flow's timer) | met (+282.7 ps on the flow's timer) | P27 |
+| Sustained bank-uniform load rate | >= 3.0 loads a cycle | 3.46 (testbench workload) | 3.46 | P27 |
+| Load rate at `RQ_DEPTH` 16 and 48 | >= 3.0 | 3.460 and 3.460, the replay queue at most 11 entries | 3.460 and 3.460 | P27 (`tests/load_rate/run.sh`, `make test-eco`) |
+| Issue to cache latency | at most five cycles | four cycles (`bench_issue_latency`) | four cycles | P27 |
+| Placed cells | about 48,000 | 47,414 placed (P4); 54,307 routed, 608 spares and 93 tie cells among them | 54,472 routed: 189 added, 24 removed, 22 swapped in place | P27 |
+| Outline, utilization | 2:1, 45% | core 201.42 x 100.71 um, 44.9% at floorplan; routed 49.95% without the spares, 50.33% with them | as the base | P27 (`scripts/check_floorplan.tcl`) |
+| Pin edges, macro pairs, M7 reservation, 16 scan chains | as specified | `scripts/check_floorplan.tcl` passes every item on the final database; scan shift through all 16 chains passes (1,245 cycles) | `make eco-check`: REVISION PASS, 1 base instance moved by 0.054 um (limit 300), macros and supply wiring unchanged, 0 of 1,618 clock-path nets rerouted, the four new flops on the existing leaf `clknet_leaf_2_clk_regs` and on chain 6 (chains 589 to 593); scan shift through all 16 chains passes (1,251 cycles) | P27 |
+| Spare cells | about 1% of the cells, unused, listed | 608 spares in 17 clusters, 93 tie cells, `SPARES PASS` against `eco/spares.tsv` | `SPARES PASS`, the same 608 spares | P27 (`make check-spares`, `make eco-check`) |
+| SLVT share | at most 25% of cells | 6.3% (3,402 of 54,315) | 6.3% (3,414 of 54,480) | P27, `check_targets.py` |
+| Signal layers | M1 to M7, a third of M7 reserved | no wire above M7, 1,072 of 3,215 M7 tracks reserved, none used, the abstract leaves exactly them open | TARGETS PASS on its layout and abstract | P27, `check_targets.py` |
+| Static IR drop | 3% per rail (block share 2%) | 1.42% at TT, *estimate* | 1.42% at TT, *estimate* | P27 |
+| Router markers, DRC, LVS | none | met: 0 routing markers, DRC and LVS pass | met: 0 routing markers, DRC and LVS pass | P27 |
+| RTL coverage | 90% lines and branches | 100% and 100% (626 lines, 217 branches) | 100% of 634 lines and 221 branches | P27 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; both survivors proven equivalent (`make formal`) | 28 of 30, 20 of 20 | P27 |
+| Port buffers | a buffer at every switching port | passes | passes | P27 |
+| Macro input pin hold at FF | >= 0 | worst +12.0 ps of 1,136 pins, none under 10 ps, *estimate* (the report equals P26's, `runs/excerpts/p26_macro_pin_hold.rpt`) | worst +11.9 ps of 1,136 pins (`make macro-paths`), *estimate* | P27 (`scripts/macro_pin_hold.tcl`) |
+| Micro-tag read at SS, macro-launched paths into stage R | setup slack >= 0 | met: +297.5 ps (`load[3].port.utag.low_ways.macro` into `arbiter.lane_way[13]`, 307.4 ps access), *estimate*; macro input pins +212.9 ps | met: +297.5 ps on the same path; macro input pins +168.9 ps, *estimate* | P27 (`make macro-paths`, `runs/excerpts/p27_macro_paths.txt`) |
+| Equivalence | netlist equals RTL | equiv and rtl pass; rtl rests on 20,000 random cycles for 4 of 28,144 compare points (F5) | equiv (against the patched synthesis), rtl and frozen pass; rtl rests on 20,000 random cycles for 4 of 28,154 compare points (F5) | P27 |
+| Power at TT, workload | reported | 69.2 mW, *estimate*: macros 51.8 (the configured 1.5 mW each on top of their Liberty power), clock 5.2, sequential 5.5, combinational 6.7 | 69.5 mW, *estimate*: macros 51.8, clock 5.3, sequential 5.7, combinational 6.7 | P27 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed; with `--release`, 29 passed | **SIGNOFF PASS**, 29 passed; with `--release`, 30 passed | P27; `--release` on P27's folder (`runs/excerpts/p27_release_runs.txt`) |
 
 The run records are in [runs/](runs/index.rst), and the design review findings with
 their covering tests in [doc/design_review.rst](doc/design_review.rst).
@@ -198,7 +219,9 @@ flavour swaps of `flow/eco.tcl` on its extracted wires (stage `5_5_eco_swap`),
 `make eco-final` and `make eco-views`, into `build/ventnor_agu_eco`.
 `make eco-check` compares the revision with the base (moved cells, new flops on
 existing leaves, chain balance, scan shift). Other targets are `make macro-hold`
-(hold slack at FF at every macro input pin), `make doc-images`,
+(hold slack at FF at every macro input pin), `make macro-paths` (setup at SS and
+hold at FF of the macro-launched paths and the macro input pins, both modes, on the
+final database of `PATHS_BUILD`), `make doc-images`,
 `make doc-routed-image` and `make model` for the protocol models and the reference
 model. `make metal-trial` makes a metal-only change of the base from its spares:
 `flow/eco_metal.tcl` applies the edit list in `METAL_EDIT` (by default the trial
@@ -246,13 +269,14 @@ under `$FLOW_HOME`, `rumur` (Debian package) for `make model`, `patch` for
   repository, six seeds each), depth 16 gave 3.332 against 3.342 at 48 with 3%, and
   3.030 against 3.087 with 5%, so on the committed workload the test at 48 shows only
   that the larger queue builds and runs.
-- Thin margins at sign-off in 1.1 (P26): setup +0.96 ps on the base and +0.95 ps on
+- Thin margins at sign-off (P27, as in P26): setup +0.96 ps on the base and +0.95 ps on
   the ECO revision (both on `iss_ld0_base_src[0]` into `load[0].port.adder.base[12]`),
   signal slew 319.7 and 319.9 ps against 320, hold +3.6 and +4.1 ps at FF. A change of
   tool version or thread count that moves any of them reruns the stages and may miss.
-- The metal-only procedure has been tried once (M1, on the base of P24, whose
-  databases P26 rebuilt byte for byte): a mask gate held off, so no functional change
-  and no spare flop. The script refuses clock nets, so a change that needs a spare
+- The metal-only procedure has one trial (M1): a mask gate held off, so no functional
+  change and no spare flop. It was made on the base of P24 and made again on P27's
+  base by the commands of `make metal-trial` (4 nets routed, 0 markers, METAL-ONLY PASS,
+  REVISION PASS, its bad cases failing as they should). The script refuses clock nets, so a change that needs a spare
   flop cannot yet be made with it, and the trial's GDS was not streamed or compared.
 - The `rtl` check rests on 20,000 random cycles, not a proof, for 4 of 28,154 compare
   points (`replay_queue.verify_count[1]` to `[4]`) of the ECO revision in 1.0, and
