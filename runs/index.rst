@@ -491,7 +491,7 @@ reproduces them. P4 is the committed flow on the committed RTL.
      - 8,231 / 8,250
    * - P27
      - 1fe820d, one make signoff from a clean checkout, macro derate 1.41 late and 0.59 early
-     - Exit 0 after 5 h 13 min; the derate changed no layout decision (placement and global route byte-identical to the former SDC's, every sign-off figure as in P26); SIGNOFF PASS ventnor_agu (28 passed) and ventnor_agu_eco (29 passed), REVISION PASS, every own check passes; macro-launched paths +297.5 ps at SS on both; --release: SIGNOFF PASS, 29 and 30 passed
+     - Exit 0 after 5 h 13 min; placement and global route byte-identical to a build with the former SDCs, every sign-off figure as in P26; SIGNOFF PASS ventnor_agu (28 passed) and ventnor_agu_eco (29 passed), REVISION PASS, every own check passes; macro-launched paths +297.5 ps at SS on both; --release: SIGNOFF PASS, 29 and 30 passed
      - +1.0 / +1.4
      - 0
      - +3.6 / +4.1

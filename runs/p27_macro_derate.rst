@@ -33,16 +33,17 @@ below.
 Layout
 ======
 
-Every stage that reads the constraints ran again. The derate changed no
-decision of the flow that we could see:
+Every stage ran, from an empty build. P26's databases were no longer on the
+machine, so P27 is compared with them by the run's logs and the sign-off
+figures only. The derate changed no decision of the flow that we could see:
 
 - ``3_place.odb`` and ``5_1_global_route.odb`` are byte-identical to those of
   the same flow with the former SDCs (89210df), built beside P27. The two
   ``4_cts.odb`` differ only in the orientation of one cell (``_70119_``, MX
   against R180), and the global-route databases are equal again.
 - Global route ends at -21.9 ps, as in every build since P21 B. The spare
-  stage freed the same nets and met the same markers as P24 and P26 (127, 65
-  and 78 after its first three rounds, 18 at its first check, 16 nets freed).
+  stage met the same marker counts as P24 and P26 (127, 65 and 78 after its
+  first three rounds, 18 at its first check, 16 nets freed).
 
 ========================  =========  ====================================
 Stage                     Ended      Note

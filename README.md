@@ -29,8 +29,8 @@ and TARGETS PASS on both. `signoff run --release` on P27's folder gave
 `SIGNOFF PASS ventnor_agu: 29 passed` and `SIGNOFF PASS ventnor_agu_eco: 30 passed`. The paths that the macros
 launch into the stage-R registers keep +297.5 ps of setup at SS on both revisions,
 67.6 ps less than under the former 1.10, and would still meet timing at a derate of
-2.77. The derate changed no layout decision, and every sign-off figure of both
-revisions equals that of release 1.1 (P26).
+2.77. Placement and global route are byte-identical to a build with the former
+SDCs, and every sign-off figure of both revisions equals that of release 1.1 (P26).
 
 ### Release 1.1
 
